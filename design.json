@@ -1,0 +1,32 @@
+{
+  "top": "bsm_top",
+  "files": ["rtl/lib/*.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "pll_hi_clk", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "pll_lo_clk", "period_ns": 1.3333, "target_ns": 1.3333},
+    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false},
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "bsm_tb",
+    "files": ["model/bsm_ref_pkg.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bsm_ref_pkg.sv",
+  "macros": ["fakeram7_128x64", "fakeram7_256x256", "bsm_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bsm_top/config.mk", "sdc": ["constraints/bsm_top.func_hi.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

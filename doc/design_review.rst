@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a second time later from the plan alone.
+Each row gives the failing case that was shown, its severity, the fix now in the plan or the specification, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``) in the top-level testbench.
+A row whose test does not exist yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The high half of a bank word was taken a cycle after the macro stopped driving it, so half of every tile (including header blocks 11 to 15) was lost.
+     - serious
+     - A 128-bit hold register per bank takes the high half at the same edge as the low half goes to the beat register.
+     - ``test=latency`` and ``test=misses`` (every pixel compared with the reference model, fills written in the free cycle)
+   * - O2
+     - A victim way kept hitting its old tile while its fill was in flight, and a stalled reader received the new tile or a mix.
+     - serious
+     - At allocation the victim's tag takes the new key with the fill-pending state, and the fill's first bank write waits until no read of the slot is scheduled.
+     - ``test=misses`` with a 10-cycle memory and one stalled engine, and the RTL assertion that no bank write reaches a slot with a read scheduled
+   * - O3
+     - A read-modify-write of the tag set lost a fill's valid bit, and a lookup at the write cycle allocated a second way for the same key.
+     - serious
+     - One tag write sequencer, forwarding of set words written in the last three cycles and of pending allocations, and miss-table entries kept until every earlier lookup has passed compare.
+     - Tag pipeline model (Protocol models), the RTL assertion that no key is valid in two ways, ``test=misses``
+   * - O4
+     - With local arbiters at each bank a later hit overtook an earlier one, two buses drove one lane, and a request without a credit blocked its bank.
+     - serious
+     - One central grant in order per lane against the lane's credit, zero tiles as in-order command beats, one unresolved lookup per engine.
+     - RTL assertion of at most one bus per lane per cycle, order checks in every run, ``test=backpressure``
+   * - O5
+     - With one bank per tile, bank collisions cost about 10% of throughput (112 to 121 pixels per cycle).
+     - serious
+     - Each tile striped over four banks, channel and tile_y folded into the bank bits, a third lane input half as the first fallback.
+     - ``test=workload``, FIGURE pixels_per_cycle on random keys and on same-position keys
+   * - O6
+     - The kit's bank model ORs writes into the array and the small SRAM has no model, so no refill could be checked.
+     - moderate
+     - The project's own SRAM models overwrite on a write and drive rd_out only in the cycle after a read.
+     - ``test=misses`` (fill, evict and refill of one slot with a different tile)
+   * - O7
+     - A strict half-by-half ping-pong put the first pixel at cycle 20.
+     - moderate
+     - Each staged row is read in the cycle after it is written, and rows wrap between halves regardless of tile boundaries.
+     - ``test=latency``, FIGURE hit_latency_cycles
+   * - O8
+     - Bursts could cross 4 KB, base + residual could exceed 255, and the latency table left out the grant and the lane boundary register.
+     - moderate
+     - 128-byte alignment, pixels modulo 256, and a 14-cycle table with a port-level definition of an uncontended hit.
+     - Reference model cases in every run, ``test=latency``
+   * - L1
+     - A reset of one side left the core/fab FIFOs inconsistent, so stale ARs completed fills for reused IDs.
+     - serious
+     - Each FIFO is one reset unit, the side not in reset holds its port idle, and fab drops the beats of reads issued before a core reset.
+     - ``test=resets_min`` (resets swept across an AR push to the last R pop)
+   * - L2
+     - Context valid bits were random after power-on, so an unwritten channel issued an AR to a random address.
+     - serious
+     - 64 context valid bits in flops, cleared by cfg_rst_n.
+     - ``test=zero_tiles`` (every unwritten channel after reset, no AR); four-state reset simulation (not written yet)
+   * - L3
+     - A lane whose root gate was shut through reset was never reset, and could drive pix_valid or return credits.
+     - serious
+     - Every root gate and explicit clock gate is forced on while its domain's reset is asserted.
+     - Netlist run from a random start with all resets at minimum length (gate-level runs of sign-off, not run yet)
+   * - L4
+     - The engines had no copy of the switched clock, so a second mux could switch a cycle apart and lose a request.
+     - serious
+     - The core root is forwarded at core_clk_out and the engines are clocked from it.
+     - ``test=clock_switch``; the netlist switch test (not written yet)
+   * - L5
+     - A core reset that cut a context write hung AXI4-Lite or acknowledged a lost write.
+     - serious
+     - The pair is held in cfg until the core acknowledges it, cfg holds its readies low while the core is in reset or walking, and a cut pair is written again before B.
+     - ``test=resets_alone`` (core reset from the last W to B)
+   * - L6
+     - A port register with synchronous reset accepted one transfer after reset asserted.
+     - moderate
+     - Every ready and valid output is ANDed with the asynchronously asserted reset of its domain.
+     - ``test=resets_min`` (ten offsets within a period)
+   * - L7
+     - Back-pressured engines could pin all four ways of a set, starving a fifth engine.
+     - moderate
+     - A way is held only for a waiter or hit that holds its lane's credit.
+     - ``test=backpressure``, message model (Protocol models)
+   * - L8
+     - With one fill register, interleaved beats of different IDs were written into the wrong slot.
+     - moderate
+     - Per-ID beat count and sticky error bit, the tag set on RLAST only without an error.
+     - ``test=misses`` (interleaving memory model with single-beat errors)
+   * - B1
+     - Clock insertion missed 595 ps once the mux chain and the 5% late derate were counted.
+     - serious
+     - A derated budget of 130 + 225 + 30 + 165 ps, SLVT allowed in the mux chain and trunk, an ICGx8DC-class root gate and a pre-placed lane spine.
+     - Constraint graph script (budgets); flat insertion measurement after the clock tree (not run yet)
+   * - B2
+     - The divider flop is an early core register, 470 ps ahead of the lanes.
+     - moderate
+     - No change. It is a clock generator and left out of the skew population. cfg registers sit at least 75 ps ahead of the core registers they exchange data with, with hold padding.
+     - Constraint graph script; skew script after the clock tree (not run yet)
+   * - B3
+     - The lane area per instance was too low, so the lane row did not fit the die.
+     - moderate
+     - 0.14 um2 per instance after the scan swap, lane about 50 x 115 um, die about 520 x 265 um, row clock gates in place of hold muxes.
+     - First lane synthesis and the floorplan check script
+   * - B4
+     - A 1.5%/1.5% IR-drop split gave the top too little.
+     - moderate
+     - 1.0% in the lane and 2.0% at the top, an M8/M9 mesh at the top with stated sources.
+     - signoff ir at both levels (not run yet)
+
+Second review
+-------------
+
+These cases were found by reading the plan.
+Each was added to the specification and to the test plan before the scheduler was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Four engines with no credit held resolved hits on all four ways of a set, so a fifth engine's miss either parked behind them or evicted a way that one of them was later granted, delivering the wrong tile.
+     - serious
+     - A resolved hit holds its way only while it holds a reserved credit of its lane. Without one it holds nothing and repeats its lookup when a credit returns.
+     - ``test=backpressure`` (four stalled engines in one set, a fifth missing there); message model
+   * - S2
+     - An asynchronous reset assertion reached the D inputs of ordinary flops inside their setup window, so a context write could land in another channel.
+     - serious
+     - The asynchronously asserted reset drives only the port ANDs. Synchronous resets and clock-gate force-on use a copy passed through two more flops on the free domain clock.
+     - ``test=resets_min`` (assertion at ten offsets); gate-level runs (not run yet)
+   * - S3
+     - After a cfg reset, a channel set up again with the same epoch hit its old tiles from the old base.
+     - serious
+     - A commit to a channel whose valid bit was clear clears the channel's tiles whatever the epoch.
+     - ``test=epoch``
+   * - S4
+     - A stale fill that ended with an error gave a zero tile to a request accepted after B under a good context.
+     - serious
+     - When a stale fill ends, all its waiters repeat their lookup whatever the RRESP. The zero-tile rule applies to fills that are not stale.
+     - ``test=epoch``; message model

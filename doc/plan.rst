@@ -1,0 +1,266 @@
+Ormara-BSM plan
+===============
+
+Ormara-BSM is the background store manager of the encoder.
+It holds recently used 16x16 luma tiles of each channel's long-term background reference and delivers them to the eight motion-search engines, 16 pixels per cycle per engine.
+The block is one top level, ``bsm_top``, with the shared logic and all ten SRAMs, and eight copies of the hardened lane ``bsm_lane``.
+It runs at 1.125 GHz from the video PLL (func_hi) or at 750 MHz from the memory PLL (func_lo), and is signed off in func_hi, func_lo and scan_shift on one routed database per level, in ASAP7.
+
+What is seen at the ports and registers is specified in the interface specification (doc/interface.rst).
+This document gives the units, the clocking, the floorplan and the budgets that the implementation follows, with the derivation of the main sizes and margins.
+
+Data flow
+---------
+
+An engine's request enters its four-entry queue at the top.
+The scheduler picks one queue head per cycle in round-robin order, reads the tag set and the channel's context in the same cycle, and compares the four ways in the next.
+A hit is granted four bank slots against the lane's credit, and the tile's four 256-bit words are read from four banks two cycles apart.
+Each bank drives its own 128-bit bus across the die, and the lane's select register in the top takes the eight beats in eight consecutive cycles.
+The lane decodes one row per cycle into its staging ring and delivers each row in the cycle after it is written.
+
+A miss allocates a victim way, writes the new key with the fill-pending state, and issues one AXI4 burst of four beats with ARID equal to the engine number.
+Beats are placed into their bank slots by ID and beat number as they arrive, and on RLAST the tag becomes valid unless a beat erred.
+The requests that waited for the fill then repeat their lookup and hit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - request queues
+     - top
+     - one 4-entry FIFO per engine on the ungated core clock
+   * - scheduler
+     - top
+     - round-robin pick, tag and context lookup, miss table, tag write sequencer, replay, grant of bank slots
+   * - tag directory
+     - top
+     - one fakeram7_128x64, 128 sets of four 16-bit ways
+   * - context store
+     - top
+     - one fakeram7_128x64, two 64-bit words per channel, 64 valid bits in cfg flops
+   * - fill path
+     - top
+     - AXI4 read master on fab_clk, asynchronous FIFOs to the core, per-ID beat counters
+   * - banks
+     - top
+     - eight fakeram7_256x256, each with a 128-bit beat register and a 128-bit hold register
+   * - crossbar
+     - top
+     - one 128-bit bus per bank, AND-OR select and output register per lane
+   * - configuration
+     - top
+     - AXI4-Lite slave on cfg_clk, context staging and commit, status registers
+   * - clocking
+     - top
+     - glitch-free mux, test muxes, divider, forwarded clocks, lane root gates, reset synchronizers
+   * - lane
+     - bsm_lane x8
+     - tile input halves, header decode, row unpacker, staging ring, pixel port
+
+Hit path
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - request accepted into its queue
+   * - 1
+     - queue head picked, tag and context SRAM addresses driven
+   * - 2
+     - tag and context data out, four-way compare with epoch and forwarding, hit way registered
+   * - 3
+     - grant against the lane's credit and the bank schedule
+   * - 4
+     - bank request registered in the first bank's channel
+   * - 5
+     - word 0 read
+   * - 6
+     - low half into the bank's beat register, high half into its hold register
+   * - 7
+     - broadcast across the row, lane select, lane output register in the top
+   * - 8
+     - lane input register, beat 0
+   * - 9 to 10
+     - beats 1 and 2, header and row 0 complete
+   * - 11 to 12
+     - row 0 unpacked in two stages
+   * - 13
+     - staging write
+   * - 14
+     - pixel output register, row 0 valid
+
+An uncontended hit takes 14 cycles against the specification's limit of 18.
+The four spare cycles are kept for wire registers that placement may call for, and such a register goes on every bank-to-lane path or none, so the grant schedule stays exact.
+
+Throughput follows from the lane rate.
+Each lane delivers one tile per 16 cycles and takes eight beats per tile, so each lane loads half a bus and the eight buses run at 50% on average.
+Striping each tile over four banks keeps a tile's bank holding to two cycles, and folding channel and tile_y into the bank bits spreads engines that work on the same tile position of different channels.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func_hi
+     - func_lo
+     - scan_shift
+   * - pll_hi
+     - port pll_hi_clk
+     - 0.8889 ns
+     - 0.8889 ns
+     - 0.8889 ns (mux synchronizers only)
+   * - pll_lo
+     - port pll_lo_clk
+     - 1.3333 ns
+     - 1.3333 ns
+     - 1.3333 ns (mux synchronizers only)
+   * - core_clk
+     - glitch-free mux output
+     - from pll_hi
+     - from pll_lo
+     - not defined
+   * - cfg_clk, cfg_clk_out
+     - core_clk divided by two
+     - 1.7778 ns
+     - 2.6667 ns
+     - not defined
+   * - core_clk_out
+     - core root forwarded
+     - from pll_hi
+     - from pll_lo
+     - not defined
+   * - fab_clk
+     - port fab_clk
+     - 1.0 ns
+     - 1.0 ns
+     - not defined
+   * - scan_clk
+     - port scan_clk
+     - not defined
+     - not defined
+     - 10 ns
+
+The glitch-free mux has a two-stage falling-edge synchronizer and a clock gate per source, and an OR.
+A test mux after it selects scan_clk in scan mode and drives the core root.
+The root feeds one root gate per lane and the top's own tree.
+The divider for cfg_clk and the fab clock have test muxes of their own, so every scan flop is on scan_clk in scan_shift.
+The mux synchronizers, the divider and the reset synchronizers are non-scan.
+
+Case analysis selects the mode.
+func_hi holds scan_mode and the pll_lo branch gate enable at 0, func_lo holds scan_mode and the pll_hi branch gate enable at 0, and scan_shift holds scan_mode and scan_en at 1 and the pll_lo branch gate enable at 0.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and at the fast corner for hold.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer on its domain's free clock.
+That output is used only by the AND gates after the ready and valid port registers, so no port completes a transfer at or after assertion.
+A copy passed through two more flops on the same clock drives every synchronous reset and forces every clock gate of the domain on, so ordinary flops never see an asynchronous edge on their D inputs and gated registers see clock edges in reset.
+The minimum reset length of 64 ns covers the synchronizers, the holding flops, the reset handshake of the asynchronous FIFOs and the slowest clock of each mode.
+
+Floorplan
+---------
+
+The first cut is sized from the plan's 0.14 um2 per instance after the scan-flop swap, and is redone from the first synthesis.
+
+* Lane: 24,000 instances x 0.14 um2 = 3,360 um2 of cells, which at 58% gives a core of 5,790 um2, about 50 x 116 um.
+* Top: 16,000 instances x 0.14 um2 = 2,240 um2 of cells, eight banks of 33.25 x 84 um (22,340 um2), two small SRAMs of 16.72 x 21.6 um (720 um2) and eight lanes (46,400 um2) add up to 71,700 um2. At 52% that is a core of 137,900 um2, about 525 x 263 um at 2:1.
+
+The lanes sit in one row along the north edge, R0, in engine order from west to east, 12 um apart.
+A lane's data flows from south to north, so crossbar inputs enter on its south edge and pixels leave on its north edge, and its clock pin is at the middle of its south edge.
+Below the lanes a band of about 35 um holds the lane output registers, the lane root gates and the request queues, each under its lane.
+The bank row (84 um) holds four mirrored bank pairs, two west and two east of the centre, with their pin edges facing a 20 um logic channel in each pair.
+The scheduler with the tag and context SRAMs sits at the centre of the bank row, the AXI4 master and its FIFOs along the south edge centre, and the clock mux, divider and AXI4-Lite slave at the west edge centre.
+
+Pins follow the data.
+Engine e's request and pixel pins lie on the north edge above lane e, AXI4 on the south edge, and AXI4-Lite, clocks, resets, mode and scan pins on the west edge.
+Lanes route to M6 and the top to M7.
+
+Power grid
+~~~~~~~~~~
+
+The lanes have M1/M2 rails with M5 and M6 straps.
+The top has its own rails, M7 straps that join the lanes, and an M8/M9 mesh over the whole die.
+The static drop limit of 3% per rail is split as 1.0% in the lane and 2.0% at the top, because the drops add.
+The SRAMs are counted at 6 mW per bank and 2 mW per small SRAM, 52 mW in all.
+
+Clock tree and budgets
+----------------------
+
+A trunk runs from the mux at the west edge centre to the die centre, and a balanced H-tree on M7 and M6 feeds the eight lane root gates and the top's leaf clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment (SS, 5% late derate)
+     - budget
+   * - PLL pin to core root (port buffer, source gate, OR, test mux)
+     - 130 ps
+   * - core root to lane root gate (trunk and H-tree, about 490 um)
+     - 225 ps
+   * - root gate (ICGx8DC class)
+     - 30 ps
+   * - lane tree from a pre-placed spine at the south-edge pin
+     - 165 ps
+   * - total (limit 595 ps)
+     - 550 ps
+
+cfg_clk is held near 400 ps of insertion (limit 420 ps), and its registers sit at least 75 ps ahead of the core registers they exchange data with, with hold padding on those paths.
+Skew over every core register of the top and the lanes is at most 100 ps.
+The divider is a clock generator and is left out of the skew population.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - func_hi
+     - func_lo
+   * - srch\ *e*\ _ (against core_clk_out)
+     - 40% of the core period
+     - 355.6 ps
+     - 533.3 ps
+   * - m_axi_ (against fab_clk)
+     - 50% of fab_clk
+     - 500 ps
+     - 500 ps
+   * - s_axil_, clk_sel, resets, scan (against cfg_clk_out)
+     - 55% of cfg_clk
+     - 977.8 ps
+     - 1,466.7 ps
+
+In scan_shift every port has 55% of scan_clk (5.5 ns).
+
+Power and threshold voltage
+---------------------------
+
+Idle means every channel idle with both PLLs running.
+The lane root gates are then off, the top's register banks sit behind clock gates, the fab side is gated with no read in flight, and every SRAM's ce is low.
+Idle standard-cell power must be at most 15% of func_hi full load, both at the typical corner.
+LVT is the base flavour, and SLVT enters only by timing repair, at most 28% of instances.
+
+Scan
+----
+
+Flops are mapped to DFFHQNx1 and swapped for SDFHx1 by a database script, then stitched by location after global placement.
+Each lane has chains scan_in[1:0] to scan_out[1:0].
+The top has 16 chains, and chain k runs through a segment of top flops and then lane k/2's chain k mod 2.
+A lockup latch sits wherever a chain crosses between clock roots.
