@@ -48,6 +48,7 @@ The core clock is pll_hi_clk or pll_lo_clk through a glitch-free multiplexer.
 After clk_sel changes, the old clock stops low within three of its own cycles, and the new clock starts after two of its own cycles.
 No high or low phase of the core clock is shorter than half a period of pll_hi_clk.
 pll_hi_clk may be stopped only while clk_sel_ack is 1, and must run again before clk_sel returns to 0.
+clk_sel must hold each value for at least 5 ns, because a shorter pulse can reach one synchronizer and not the other and start both branches. Software changes clk_sel again only after clk_sel_ack has followed it.
 
 The search engines are clocked from core_clk_out, so the search ports are synchronous to it in both rate modes.
 The AXI4-Lite port is synchronous to cfg_clk_out and the AXI4 port to fab_clk.

@@ -18,3 +18,60 @@ sdc = ["constraints/bsm_lane.func_lo.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/bsm_lane.scan_shift.sdc"]
+# PORT BUDGETS, derived from the top's in the lane constraints
+[[timing.port]]
+name = ["xbar_valid", "xbar_data*", "xbar_last", "xbar_zero", "scan_in*"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["xbar_credit", "lane_idle", "lane_error"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func_hi", "func_lo"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 6.1]
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["pix_ready"]
+modes = ["func_hi"]
+input_ns = [-0.1, 0.4806]
+
+[[timing.port]]
+name = ["pix_ready"]
+modes = ["func_lo"]
+input_ns = [-0.1, 0.6583]
+
+[[timing.port]]
+name = ["pix_ready"]
+modes = ["scan_shift"]
+input_ns = [-0.1, 5.625]
+
+[[timing.port]]
+name = ["pix_valid", "pix_data*", "pix_last"]
+modes = ["func_hi"]
+output_ns = [-0.1, 0.4806]
+
+[[timing.port]]
+name = ["pix_valid", "pix_data*", "pix_last"]
+modes = ["func_lo"]
+output_ns = [-0.1, 0.6583]
+
+[[timing.port]]
+name = ["pix_valid", "pix_data*", "pix_last"]
+modes = ["scan_shift"]
+output_ns = [-0.1, 5.625]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -1,0 +1,2 @@
+set constraint_mode func_lo
+source [file join [file dirname [info script]] bsm_lane.common.sdc]

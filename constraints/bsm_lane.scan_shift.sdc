@@ -1,0 +1,2 @@
+set constraint_mode scan_shift
+source [file join [file dirname [info script]] bsm_lane.common.sdc]

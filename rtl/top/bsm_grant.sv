@@ -1,0 +1,371 @@
+// Central in-order grant of bank slots and lane credits, and the read schedule.
+module bsm_grant (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // RESOLVED READS AND ZERO TILES
+  input  logic            push_valid,
+  input  logic [2:0]      push_lane,
+  input  logic            push_zero,
+  input  logic [6:0]      push_set,
+  input  logic [1:0]      push_way,
+
+  // LANE STATUS, from the lane output registers
+  input  logic [7:0]      lane_credit,
+  input  logic [7:0]      lane_idle,
+  output logic [7:0]      credit_available,
+  output logic [7:0]      lane_active,
+
+  // SLOTS WITH A READ SCHEDULED
+  input  logic [6:0]      query_set,
+  output logic [3:0]      pinned_ways,
+  output logic            read_done_valid,
+  output logic [6:0]      read_done_set,
+  input  logic            fill_write_valid,
+  input  logic [6:0]      fill_write_set,
+  input  logic [1:0]      fill_write_way,
+
+  // BANK AND LANE COMMANDS
+  output logic [7:0]      bank_read_valid,
+  output logic [7:0][7:0] bank_read_address,
+  output logic [7:0][2:0] bank_read_lane,
+  output logic [7:0]      bank_read_last,
+  output logic [7:0]      bank_read_now,    // bank read in this cycle
+  output logic [7:0]      zero_command
+);
+
+  // LANE FIFOS
+  // Two entries a lane are enough, because an entry is pushed only against
+  // one of the lane's two credits.
+  logic [7:0] head_valid;
+  logic [7:0] head_zero;
+  logic [6:0] head_set [0:7];
+  logic [1:0] head_way [0:7];
+  logic [7:0] tail_valid;
+  logic [7:0] tail_zero;
+  logic [6:0] tail_set [0:7];
+  logic [1:0] tail_way [0:7];
+  logic [7:0] lane_push;
+  logic [7:0] lane_pop;
+
+  // GRANT
+  logic [7:0] lane_free;          // last tile's beats are past
+  logic [7:0] lane_ready;
+  logic [7:0] grant_onehot;
+  logic       grant_valid;
+  logic [2:0] grant_lane;
+  logic       grant_zero;
+  logic [6:0] grant_set;
+  logic [1:0] grant_way;
+  logic [7:0] grant_mask;         // lanes above the last grant
+  logic [7:0] grant_masked;
+  logic [7:0] grant_request;
+
+  // SCHEDULE
+  // reserved[b][k]: bank b loads its request register k edges from now.
+  logic [6:0] reserved [0:7];
+  logic [6:0] reserved_next [0:7];
+  logic [6:0] lane_reservation [0:7][0:7];    // lane, bank
+  logic [7:0] reserved_now;
+  logic [7:0] conflict [0:3];                 // word, first bank of the tile
+  logic [7:0] start_ok;
+
+  logic [7:0] tap_valid;
+  logic [7:0] tap_zero;
+  logic [2:0] tap_lane [0:7];
+  logic [6:0] tap_set  [0:7];
+  logic [1:0] tap_way  [0:7];
+
+  // LANES
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic       head_valid_q;
+    logic       head_zero_q;
+    logic [6:0] head_set_q;
+    logic [1:0] head_way_q;
+    logic       tail_valid_q;
+    logic       tail_zero_q;
+    logic [6:0] tail_set_q;
+    logic [1:0] tail_way_q;
+    logic [1:0] credits;
+    logic [2:0] wait_count;
+    logic       credit_q;
+    logic       idle_q;
+    logic       active_q;
+    logic       push;
+    logic       pop;
+
+    assign push = push_valid & (push_lane == 3'(lane));
+    assign pop  = grant_onehot[lane];
+
+    // FIFO
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid_q <= 1'b0;
+        tail_valid_q <= 1'b0;
+      end else if (pop) begin
+        head_valid_q <= tail_valid_q | push;
+        tail_valid_q <= tail_valid_q & push;
+      end else if (push) begin
+        head_valid_q <= 1'b1;
+        tail_valid_q <= head_valid_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop && tail_valid_q) begin
+        head_zero_q <= tail_zero_q;
+        head_set_q  <= tail_set_q;
+        head_way_q  <= tail_way_q;
+      end else if (push && (pop || !head_valid_q)) begin
+        head_zero_q <= push_zero;
+        head_set_q  <= push_set;
+        head_way_q  <= push_way;
+      end
+      if (push && head_valid_q && !(pop && !tail_valid_q)) begin
+        tail_zero_q <= push_zero;
+        tail_set_q  <= push_set;
+        tail_way_q  <= push_way;
+      end
+    end
+
+    // CREDITS AND BEAT SPACING
+    // A tile holds its lane's input for eight cycles, a zero command for one.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits    <= 2'd2;
+        wait_count <= '0;
+        credit_q   <= 1'b0;
+        idle_q     <= 1'b1;
+        active_q   <= 1'b0;
+      end else begin
+        credits  <= credits - {1'b0, push} + {1'b0, credit_q};
+        credit_q <= lane_credit[lane];
+        idle_q   <= lane_idle[lane];
+        active_q <= (credits != 2'd2) | ~idle_q;
+        if (pop && !head_zero_q)
+          wait_count <= 3'd7;
+        else if (wait_count != 3'd0)
+          wait_count <= wait_count - 3'd1;
+      end
+    end
+
+    assign head_valid[lane]       = head_valid_q;
+    assign head_zero[lane]        = head_zero_q;
+    assign head_set[lane]         = head_set_q;
+    assign head_way[lane]         = head_way_q;
+    assign tail_valid[lane]       = tail_valid_q;
+    assign tail_zero[lane]        = tail_zero_q;
+    assign tail_set[lane]         = tail_set_q;
+    assign tail_way[lane]         = tail_way_q;
+    assign lane_push[lane]        = push;
+    assign lane_pop[lane]         = pop;
+    assign lane_free[lane]        = (wait_count == 3'd0);
+    assign credit_available[lane] = (credits != 2'd0);
+    assign lane_active[lane]      = active_q;
+
+    // Each lane's reservation is formed from its head alone, in parallel with
+    // the choice, and the granted one is merged in.
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      for (genvar step = 0; step < 7; step++) begin : g_step
+        if (step % 2 == 0) begin : g_word
+          assign lane_reservation[lane][bank][step] = ~head_zero_q & (3'(head_set_q[2:0] + 3'(step / 2)) == 3'(bank));
+        end else begin : g_between
+          assign lane_reservation[lane][bank][step] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // BANK WINDOWS
+  // Word j of a tile granted now loads its bank request register at edge
+  // 1 + 2j, and keeps its bus for two cycles, so a load one edge earlier or
+  // later in the same bank is a conflict.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_window
+    assign conflict[0][bank] = |reserved[bank][2:0];
+    assign conflict[1][bank] = |reserved[bank][4:2];
+    assign conflict[2][bank] = |reserved[bank][6:4];
+    assign conflict[3][bank] = reserved[bank][6];
+  end
+
+  for (genvar start = 0; start < 8; start++) begin : g_start
+    assign start_ok[start] = ~conflict[0][start]
+                           & ~conflict[1][(start + 1) % 8]
+                           & ~conflict[2][(start + 2) % 8]
+                           & ~conflict[3][(start + 3) % 8];
+  end
+
+  // GRANT CHOICE
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_ready[lane] = head_valid[lane] & lane_free[lane] & (head_zero[lane] | start_ok[head_set[lane][2:0]]);
+    end
+  end
+
+  always_comb begin
+    grant_masked  = lane_ready & grant_mask;
+    grant_request = (|grant_masked) ? grant_masked : lane_ready;
+    grant_onehot  = grant_request & (~grant_request + 8'd1);
+  end
+
+  always_comb begin
+    grant_valid = |grant_onehot;
+    grant_lane  = '0;
+    grant_zero  = 1'b0;
+    grant_set   = '0;
+    grant_way   = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (grant_onehot[lane]) begin
+        grant_lane = 3'(lane);
+        grant_zero = head_zero[lane];
+        grant_set  = head_set[lane];
+        grant_way  = head_way[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_mask <= '1;
+    end else if (grant_valid) begin
+      grant_mask <= ~(grant_onehot | (grant_onehot - 8'd1));
+    end
+  end
+
+  // RESERVATIONS
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      reserved_next[bank] = {1'b0, reserved[bank][6:1]};
+      for (int lane = 0; lane < 8; lane++) begin
+        reserved_next[bank] = reserved_next[bank] | ({7{grant_onehot[lane]}} & lane_reservation[lane][bank]);
+      end
+      reserved_now[bank] = reserved[bank][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (!rst_n)
+        reserved[bank] <= '0;
+      else
+        reserved[bank] <= reserved_next[bank];
+    end
+  end
+
+  // GRANT DELAY LINE
+  // Tap 2j drives the bank request for word j, tap 3 the zero command, and
+  // tap 7 holds a slot until its last word has been read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_valid <= '0;
+    end else begin
+      tap_valid <= {tap_valid[6:0], grant_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_zero <= {tap_zero[6:0], grant_zero};
+    tap_lane[0] <= grant_lane;
+    tap_set[0]  <= grant_set;
+    tap_way[0]  <= grant_way;
+    for (int tap = 1; tap < 8; tap++) begin
+      tap_lane[tap] <= tap_lane[tap - 1];
+      tap_set[tap]  <= tap_set[tap - 1];
+      tap_way[tap]  <= tap_way[tap - 1];
+    end
+  end
+
+  // BANK COMMANDS
+  for (genvar bank = 0; bank < 8; bank++) begin : g_command
+    logic [3:0] word_select;
+    logic [7:0] address;
+    logic [2:0] lane;
+
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      assign word_select[word] = tap_valid[2 * word] & ~tap_zero[2 * word]
+                               & (3'(tap_set[2 * word][2:0] + 3'(word)) == 3'(bank));
+    end
+
+    always_comb begin
+      address = '0;
+      lane    = '0;
+      for (int word = 0; word < 4; word++) begin
+        if (word_select[word]) begin
+          address = {tap_set[2 * word][6:3], tap_way[2 * word], 2'(word)};
+          lane    = tap_lane[2 * word];
+        end
+      end
+    end
+
+    assign bank_read_valid[bank]   = |word_select;
+    assign bank_read_address[bank] = address;
+    assign bank_read_lane[bank]    = lane;
+    assign bank_read_last[bank]    = word_select[3];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      zero_command[lane] = tap_valid[3] & tap_zero[3] & (tap_lane[3] == 3'(lane));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read_now <= '0;
+    end else begin
+      bank_read_now <= reserved_now;
+    end
+  end
+
+  // READ DONE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done_valid <= 1'b0;
+    end else begin
+      read_done_valid <= tap_valid[7] & ~tap_zero[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_done_set <= tap_set[7];
+  end
+
+  // PINNED WAYS
+  function automatic logic [3:0] slot_pins(input logic [6:0] set);
+    logic [3:0] pins;
+    pins = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (head_valid[lane] && !head_zero[lane] && head_set[lane] == set)
+        pins[head_way[lane]] = 1'b1;
+      if (tail_valid[lane] && !tail_zero[lane] && tail_set[lane] == set)
+        pins[tail_way[lane]] = 1'b1;
+    end
+    for (int tap = 0; tap < 8; tap++) begin
+      if (tap_valid[tap] && !tap_zero[tap] && tap_set[tap] == set)
+        pins[tap_way[tap]] = 1'b1;
+    end
+    return pins;
+  endfunction
+
+  always_comb begin
+    pinned_ways = slot_pins(query_set);
+  end
+
+  // CHECKS
+  logic [3:0] fill_slot_pins;
+
+  always_comb begin
+    fill_slot_pins = slot_pins(fill_write_set);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_write_valid && fill_slot_pins[fill_write_way]))
+        else $error("fill write to set %0d way %0d with a read scheduled", fill_write_set, fill_write_way);
+      assert (bank_read_valid == reserved_now)
+        else $error("bank schedule and read delay line disagree");
+      assert ((lane_push & head_valid & tail_valid & ~lane_pop) == 8'd0)
+        else $error("grant queue overflow");
+    end
+  end
+
+endmodule
