@@ -422,11 +422,11 @@ Where requests meet on one tile, slot or resource the outcome is as follows.
    * - a hit on a tile whose way is then chosen as a victim
      - a way with a read scheduled (a hit or fill waiter holding its lane's credit, until its last bank word is read) is never a victim, so the hit is answered with its own tile
    * - a resolved hit or a fill waiter whose lane has no credit
-     - it holds no way, and repeats its lookup once its lane returns a credit, so it may become a miss
+     - it holds no way, and repeats its lookup once its lane returns a credit, so it may become a miss; a lane's credits go to its answers in request order
    * - every way of a set held by granted reads or fills in flight
      - the lookup waits until one of them ends, and engines on other sets go on
    * - a context commit during traffic
-     - as under Context commit
+     - as under Context commit; answers of the channel that are resolved but not yet granted when the context is written are looked up again, so a tile can be fetched twice and MISSES can count more than one fill for it
    * - beats of several fills interleaved
      - each beat goes to the slot of its ID, and each fill completes on its own RLAST
    * - a pixel port held not ready
@@ -503,7 +503,7 @@ Its ports are registered on both sides of its boundary, except the pixel port, w
    * - xbar_credit
      - out
      - 1
-     - one-cycle pulse when a tile input half becomes free
+     - one-cycle pulse when a tile input buffer becomes free
    * - pix_valid, pix_ready, pix_data, pix_last
      - out, in, out, out
      - 1, 128, 1
@@ -521,7 +521,7 @@ Its ports are registered on both sides of its boundary, except the pixel port, w
      - 1, 2, 2
      - scan chains
 
-The lane has two tile input halves and starts with two credits after reset.
+The lane has three tile input buffers and starts with three credits after reset.
 A tile is eight beats in eight consecutive cycles, and a zero-tile command is one beat.
-Each takes one input half, which is freed, with a credit pulse, when its last row has been written into staging.
+Each takes one input buffer, which is freed, with a credit pulse, when its last row has been written into staging.
 The top sends a tile or a command only against a credit.
