@@ -8,22 +8,24 @@ module bsm_lane_row_issue #(
   input  logic            beat_valid,
   input  logic            beat_last,
   input  logic            beat_zero,
-  input  logic            beat_half,
+  input  logic [1:0]      beat_buffer,
   input  logic [2:0]      beat_index,
   input  logic [15:0]     beat_widths,     // block row 0 widths while beat 1 is in the input register
   input  logic [63:0]     tile0_widths,
   input  logic [63:0]     tile1_widths,
+  input  logic [63:0]     tile2_widths,
   input  logic [5:0]      header_length,
   input  logic [23:0]     tile0_lengths,
   input  logic [23:0]     tile1_lengths,
-  input  logic [1:0]      tile_held,
+  input  logic [23:0]     tile2_lengths,
+  input  logic [2:0]      tile_held,
   input  logic            row_taken,
   output logic            row_valid,
-  output logic            row_half,
+  output logic [1:0]      row_buffer,
   output logic [3:0]      row_index,
-  output logic [15:0]     low_select,      // {half 1 beats, half 0 beats}
+  output logic [23:0]     low_select,      // {buffer 2, buffer 1, buffer 0 beats}
   output logic            low_bypass,
-  output logic [15:0]     high_select,
+  output logic [23:0]     high_select,
   output logic            high_bypass,
   output logic [4:0]      row_start,       // nibble of the row within the beat pair
   output logic [15:0]     row_widths
@@ -32,7 +34,8 @@ module bsm_lane_row_issue #(
   localparam int DEPTH = 2 * STAGE_ROWS;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic                  issue_half;
+  logic [1:0]            issue_buffer;
+  logic [1:0]            following_buffer;
   logic [3:0]            issue_row;
   logic [7:0]            issue_nibble;   // first residual nibble of the row in the tile
   logic [COUNT_BITS-1:0] reserved;       // rows in the unpacker or in staging
@@ -41,7 +44,7 @@ module bsm_lane_row_issue #(
   logic                  header_now;
   logic                  issue;
   logic                  row_clk;
-  logic                  next_half;
+  logic [1:0]            next_buffer;
   logic [3:0]            next_row;
   logic                  next_header;
   logic [63:0]           next_tile_widths;
@@ -51,32 +54,49 @@ module bsm_lane_row_issue #(
   logic [15:0]           widths;
   logic [5:0]            row_nibbles;
   logic                  filling;
-  logic [3:0]            stored;         // beats of the tile in its half next cycle
+  logic [3:0]            stored;         // beats of the tile in its buffer next cycle
   logic [3:0]            low_beat;
   logic [3:0]            high_beat;
-  logic [15:0]           low_select_next;
-  logic [15:0]           high_select_next;
+  logic [23:0]           low_select_next;
+  logic [23:0]           high_select_next;
 
   // ISSUE CONDITION
   // Row 0 may issue while beat 1 sits in the input register: beat 2 then
   // arrives in time for the beat pair select, and every later row r needs no
   // beat beyond r + 2.
-  assign header_now = beat_valid & (beat_half == issue_half) & (beat_zero | (beat_index == 3'd1));
-  assign issue = (tile_held[issue_half] | header_now) & (reserved != COUNT_BITS'(DEPTH));
+  assign header_now = beat_valid & (beat_buffer == issue_buffer) & (beat_zero | (beat_index == 3'd1));
+  assign issue = (tile_held[issue_buffer] | header_now) & (reserved != COUNT_BITS'(DEPTH));
 
   // ROW WIDTHS
   // The widths and length of the next block row are fetched a cycle ahead.
-  // Beat 1 in the input register is used directly, since its half is written
+  // Beat 1 in the input register is used directly, since its buffer is written
   // only at the end of the cycle.
   assign widths = header_now ? beat_widths : issue_widths;
   assign row_nibbles = header_now ? header_length : issue_nibbles;
 
-  assign next_half = (issue && issue_row == 4'd15) ? ~issue_half : issue_half;
+  assign following_buffer = (issue_buffer == 2'd2) ? 2'd0 : issue_buffer + 2'd1;
+  assign next_buffer = (issue && issue_row == 4'd15) ? following_buffer : issue_buffer;
   assign next_row = issue ? issue_row + 4'd1 : issue_row;
 
-  assign next_header = beat_valid & (beat_half == next_half) & (beat_index == 3'd1);
-  assign next_tile_widths = next_half ? tile1_widths : tile0_widths;
-  assign next_tile_lengths = next_half ? tile1_lengths : tile0_lengths;
+  assign next_header = beat_valid & (beat_buffer == next_buffer) & (beat_index == 3'd1);
+
+  always_comb begin
+    case (next_buffer)
+      2'd1: begin
+        next_tile_widths = tile1_widths;
+        next_tile_lengths = tile1_lengths;
+      end
+      2'd2: begin
+        next_tile_widths = tile2_widths;
+        next_tile_lengths = tile2_lengths;
+      end
+      default: begin
+        next_tile_widths = tile0_widths;
+        next_tile_lengths = tile0_lengths;
+      end
+    endcase
+  end
+
   assign next_widths = next_header ? beat_widths : next_tile_widths[16*next_row[3:2] +: 16];
   assign next_nibbles = next_header ? header_length : next_tile_lengths[6*next_row[3:2] +: 6];
 
@@ -87,9 +107,9 @@ module bsm_lane_row_issue #(
 
   // BEAT PAIR SELECT
   // Beats arrive in consecutive cycles, so a tile still arriving has beats
-  // 0 to beat_index + 1 in its half next cycle and the following beat in the
+  // 0 to beat_index + 1 in its buffer next cycle and the following beat in the
   // input register.
-  assign filling = beat_valid & (beat_half == issue_half) & ~beat_last;
+  assign filling = beat_valid & (beat_buffer == issue_buffer) & ~beat_last;
   assign stored = filling ? 4'(beat_index) + 4'd1 : 4'd8;
 
   assign low_beat = {1'b0, issue_nibble[7:5]};
@@ -97,23 +117,23 @@ module bsm_lane_row_issue #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      low_select_next[k] = ~issue_half & (low_beat == 4'(k)) & (low_beat < stored);
-      low_select_next[8+k] = issue_half & (low_beat == 4'(k)) & (low_beat < stored);
-      high_select_next[k] = ~issue_half & (high_beat == 4'(k)) & (high_beat < stored);
-      high_select_next[8+k] = issue_half & (high_beat == 4'(k)) & (high_beat < stored);
+      for (int h = 0; h < 3; h++) begin
+        low_select_next[8*h+k] = (issue_buffer == 2'(h)) & (low_beat == 4'(k)) & (low_beat < stored);
+        high_select_next[8*h+k] = (issue_buffer == 2'(h)) & (high_beat == 4'(k)) & (high_beat < stored);
+      end
     end
   end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_half <= 1'b0;
+      issue_buffer <= 2'd0;
       issue_row <= 4'd0;
       issue_nibble <= 8'd48;
     end else if (issue) begin
       issue_row <= issue_row + 4'd1;
       if (issue_row == 4'd15) begin
-        issue_half <= ~issue_half;
+        issue_buffer <= following_buffer;
         issue_nibble <= 8'd48;
       end else begin
         issue_nibble <= issue_nibble + 8'(row_nibbles);
@@ -147,7 +167,7 @@ module bsm_lane_row_issue #(
   );
 
   always_ff @(posedge row_clk) begin
-    row_half <= issue_half;
+    row_buffer <= issue_buffer;
     row_index <= issue_row;
     low_select <= low_select_next;
     low_bypass <= filling & (low_beat == stored);

@@ -4,22 +4,23 @@ module bsm_lane_unpack (
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          row_valid,
-  input  logic          row_half,
+  input  logic [1:0]    row_buffer,
   input  logic [3:0]    row_index,
-  input  logic [15:0]   low_select,
+  input  logic [23:0]   low_select,
   input  logic          low_bypass,
-  input  logic [15:0]   high_select,
+  input  logic [23:0]   high_select,
   input  logic          high_bypass,
   input  logic [4:0]    row_start,
   input  logic [15:0]   row_widths,
   input  logic [127:0]  beat_data,
   input  logic [1023:0] tile0,
   input  logic [1023:0] tile1,
-  input  logic [1:0]    tile_blank,
+  input  logic [1023:0] tile2,
+  input  logic [2:0]    tile_blank,
   output logic          row_write,
   output logic [127:0]  row_data,
   output logic          release_valid,
-  output logic          release_half
+  output logic [1:0]    release_buffer
 );
 
   logic [7:0][127:0] low_term;
@@ -28,7 +29,7 @@ module bsm_lane_unpack (
   logic [23:0]       offset_next;
   logic              pair_clk;
   logic              pair_valid;
-  logic              pair_half;
+  logic [1:0]        pair_buffer;
   logic [3:0]        pair_index;
   logic [255:0]      pair;
   logic [23:0]       pair_offsets;     // nibble offset of each block in the pair
@@ -39,7 +40,7 @@ module bsm_lane_unpack (
   logic [127:0]      tile_bases;
   logic              residual_clk;
   logic              residual_valid;
-  logic              residual_half;
+  logic [1:0]        residual_buffer;
   logic [3:0]        residual_index;
   logic              residual_blank;
   logic [127:0]      residual;
@@ -47,8 +48,8 @@ module bsm_lane_unpack (
 
   // STAGE 1: BEAT PAIR
   for (genvar k = 0; k < 8; k++) begin : g_beat
-    assign low_term[k] = ({128{low_select[k]}} & tile0[128*k +: 128]) | ({128{low_select[8+k]}} & tile1[128*k +: 128]);
-    assign high_term[k] = ({128{high_select[k]}} & tile0[128*k +: 128]) | ({128{high_select[8+k]}} & tile1[128*k +: 128]);
+    assign low_term[k] = ({128{low_select[k]}} & tile0[128*k +: 128]) | ({128{low_select[8+k]}} & tile1[128*k +: 128]) | ({128{low_select[16+k]}} & tile2[128*k +: 128]);
+    assign high_term[k] = ({128{high_select[k]}} & tile0[128*k +: 128]) | ({128{high_select[8+k]}} & tile1[128*k +: 128]) | ({128{high_select[16+k]}} & tile2[128*k +: 128]);
   end
 
   assign pair_next[127:0] = ({128{low_bypass}} & beat_data) | low_term[0] | low_term[1] | low_term[2] | low_term[3] | low_term[4] | low_term[5] | low_term[6] | low_term[7];
@@ -76,7 +77,7 @@ module bsm_lane_unpack (
 
   always_ff @(posedge pair_clk) begin
     pair <= pair_next;
-    pair_half <= row_half;
+    pair_buffer <= row_buffer;
     pair_index <= row_index;
     pair_offsets <= offset_next;
     pair_widths <= row_widths;
@@ -128,14 +129,14 @@ module bsm_lane_unpack (
     .gclk        (residual_clk)
   );
 
-  assign tile_bases = pair_half ? tile1[127:0] : tile0[127:0];
+  assign tile_bases = (pair_buffer == 2'd2) ? tile2[127:0] : (pair_buffer == 2'd1) ? tile1[127:0] : tile0[127:0];
 
   always_ff @(posedge residual_clk) begin
     residual <= residual_next;
     bases <= tile_bases[32*pair_index[3:2] +: 32];
-    residual_half <= pair_half;
+    residual_buffer <= pair_buffer;
     residual_index <= pair_index;
-    residual_blank <= tile_blank[pair_half];
+    residual_blank <= tile_blank[pair_buffer];
   end
 
   // BASE ADD
@@ -145,6 +146,6 @@ module bsm_lane_unpack (
 
   assign row_write = residual_valid;
   assign release_valid = residual_valid & (residual_index == 4'd15);
-  assign release_half = residual_half;
+  assign release_buffer = residual_buffer;
 
 endmodule
