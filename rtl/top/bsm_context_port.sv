@@ -60,6 +60,8 @@ module bsm_context_port (
   logic        cfg_access;
   logic        cfg_write;
   logic        cfg_word;
+  logic        builder_first;  // base word of a builder pair
+  logic        builder_second; // frame word of a builder pair
 
   logic        sram_ce;
   logic        sram_we;
@@ -68,8 +70,10 @@ module bsm_context_port (
 
   // HANDSHAKE
   // A request is taken only while ctx_ack is low, so a request that is still
-  // up after its acknowledge is not run twice.
-  assign accept = (state == IDLE) & ctx_req & ~ack_q & core_ready;
+  // up after its acknowledge is not run twice. It also waits while the address
+  // builder starts its pair read, because the second word of that pair is
+  // read in the next cycle without arbitration.
+  assign accept = (state == IDLE) & ctx_req & ~ack_q & core_ready & ~builder_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,8 +165,13 @@ module bsm_context_port (
   assign cfg_write  = (state == WRITE_BASE) | (state == WRITE_FRAME);
   assign cfg_word   = (state == WRITE_FRAME) | (state == READ_FRAME);
 
-  assign builder_grant = builder_read & ~cfg_access;
-  assign port_free     = ~cfg_access & ~builder_read;
+  // The builder reads base and frame words in two consecutive cycles. Its
+  // base read waits for cfg accesses, and its frame read always goes ahead,
+  // so a commit cannot fall between the two words of one fill address.
+  assign builder_first  = builder_read & ~builder_address[0];
+  assign builder_second = builder_read & builder_address[0];
+  assign builder_grant  = builder_second | (builder_first & ~cfg_access);
+  assign port_free      = ~cfg_access & ~builder_read;
 
   always_comb begin
     sram_ce      = cfg_access | builder_read | lookup_read;
@@ -190,6 +199,8 @@ module bsm_context_port (
     if (rst_n) begin
       assert (!(lookup_read && !port_free))
         else $error("lookup on a busy context port");
+      assert (!(builder_second && cfg_access))
+        else $error("context access between the two words of a fill address read");
     end
   end
 

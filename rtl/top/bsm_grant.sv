@@ -35,16 +35,19 @@ module bsm_grant (
 );
 
   // LANE FIFOS
-  // Two entries a lane are enough, because an entry is pushed only against
-  // one of the lane's two credits.
+  // Three entries a lane are enough, because an entry is pushed only against
+  // one of the lane's three credits. Entry 0 is the head.
+  localparam int DEPTH = 3;
+
   logic [7:0] head_valid;
   logic [7:0] head_zero;
   logic [6:0] head_set [0:7];
   logic [1:0] head_way [0:7];
-  logic [7:0] tail_valid;
-  logic [7:0] tail_zero;
-  logic [6:0] tail_set [0:7];
-  logic [1:0] tail_way [0:7];
+  logic [DEPTH-1:0] entry_valid [0:7];
+  logic [DEPTH-1:0] entry_zero  [0:7];
+  logic [6:0]       entry_set   [0:7][0:DEPTH-1];
+  logic [1:0]       entry_way   [0:7][0:DEPTH-1];
+  logic [7:0] lane_full;
   logic [7:0] lane_push;
   logic [7:0] lane_pop;
 
@@ -78,14 +81,12 @@ module bsm_grant (
 
   // LANES
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic       head_valid_q;
-    logic       head_zero_q;
-    logic [6:0] head_set_q;
-    logic [1:0] head_way_q;
-    logic       tail_valid_q;
-    logic       tail_zero_q;
-    logic [6:0] tail_set_q;
-    logic [1:0] tail_way_q;
+    logic [DEPTH-1:0] valid_q;
+    logic [DEPTH-1:0] zero_q;
+    logic [6:0]       set_q [0:DEPTH-1];
+    logic [1:0]       way_q [0:DEPTH-1];
+    logic [DEPTH-1:0] shifted;     // valid bits after the pop
+    logic [DEPTH-1:0] load;
     logic [1:0] credits;
     logic [2:0] wait_count;
     logic       credit_q;
@@ -98,33 +99,37 @@ module bsm_grant (
     assign pop  = grant_onehot[lane];
 
     // FIFO
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        head_valid_q <= 1'b0;
-        tail_valid_q <= 1'b0;
-      end else if (pop) begin
-        head_valid_q <= tail_valid_q | push;
-        tail_valid_q <= tail_valid_q & push;
-      end else if (push) begin
-        head_valid_q <= 1'b1;
-        tail_valid_q <= head_valid_q;
+    // A pop shifts every entry down by one, and a push fills the first entry
+    // left empty after the shift.
+    assign shifted = pop ? {1'b0, valid_q[DEPTH-1:1]} : valid_q;
+
+    always_comb begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (entry == 0)
+          load[entry] = push & ~shifted[0];
+        else
+          load[entry] = push & shifted[entry - 1] & ~shifted[entry];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop && tail_valid_q) begin
-        head_zero_q <= tail_zero_q;
-        head_set_q  <= tail_set_q;
-        head_way_q  <= tail_way_q;
-      end else if (push && (pop || !head_valid_q)) begin
-        head_zero_q <= push_zero;
-        head_set_q  <= push_set;
-        head_way_q  <= push_way;
-      end
-      if (push && head_valid_q && !(pop && !tail_valid_q)) begin
-        tail_zero_q <= push_zero;
-        tail_set_q  <= push_set;
-        tail_way_q  <= push_way;
+      if (!rst_n)
+        valid_q <= '0;
+      else
+        valid_q <= shifted | load;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (load[entry]) begin
+          zero_q[entry] <= push_zero;
+          set_q[entry]  <= push_set;
+          way_q[entry]  <= push_way;
+        end else if (pop && entry < DEPTH - 1) begin
+          zero_q[entry] <= zero_q[entry + 1];
+          set_q[entry]  <= set_q[entry + 1];
+          way_q[entry]  <= way_q[entry + 1];
+        end
       end
     end
 
@@ -132,7 +137,7 @@ module bsm_grant (
     // A tile holds its lane's input for eight cycles, a zero command for one.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits    <= 2'd2;
+        credits    <= 2'd3;
         wait_count <= '0;
         credit_q   <= 1'b0;
         idle_q     <= 1'b1;
@@ -141,22 +146,23 @@ module bsm_grant (
         credits  <= credits - {1'b0, push} + {1'b0, credit_q};
         credit_q <= lane_credit[lane];
         idle_q   <= lane_idle[lane];
-        active_q <= (credits != 2'd2) | ~idle_q;
-        if (pop && !head_zero_q)
+        active_q <= (credits != 2'd3) | ~idle_q;
+        if (pop && !zero_q[0])
           wait_count <= 3'd7;
         else if (wait_count != 3'd0)
           wait_count <= wait_count - 3'd1;
       end
     end
 
-    assign head_valid[lane]       = head_valid_q;
-    assign head_zero[lane]        = head_zero_q;
-    assign head_set[lane]         = head_set_q;
-    assign head_way[lane]         = head_way_q;
-    assign tail_valid[lane]       = tail_valid_q;
-    assign tail_zero[lane]        = tail_zero_q;
-    assign tail_set[lane]         = tail_set_q;
-    assign tail_way[lane]         = tail_way_q;
+    assign head_valid[lane]       = valid_q[0];
+    assign head_zero[lane]        = zero_q[0];
+    assign head_set[lane]         = set_q[0];
+    assign head_way[lane]         = way_q[0];
+    assign entry_valid[lane]      = valid_q;
+    assign entry_zero[lane]       = zero_q;
+    assign entry_set[lane]        = set_q;
+    assign entry_way[lane]        = way_q;
+    assign lane_full[lane]        = valid_q[DEPTH-1];
     assign lane_push[lane]        = push;
     assign lane_pop[lane]         = pop;
     assign lane_free[lane]        = (wait_count == 3'd0);
@@ -168,7 +174,7 @@ module bsm_grant (
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
       for (genvar step = 0; step < 7; step++) begin : g_step
         if (step % 2 == 0) begin : g_word
-          assign lane_reservation[lane][bank][step] = ~head_zero_q & (3'(head_set_q[2:0] + 3'(step / 2)) == 3'(bank));
+          assign lane_reservation[lane][bank][step] = ~zero_q[0] & (3'(set_q[0][2:0] + 3'(step / 2)) == 3'(bank));
         end else begin : g_between
           assign lane_reservation[lane][bank][step] = 1'b0;
         end
@@ -334,10 +340,10 @@ module bsm_grant (
     logic [3:0] pins;
     pins = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (head_valid[lane] && !head_zero[lane] && head_set[lane] == set)
-        pins[head_way[lane]] = 1'b1;
-      if (tail_valid[lane] && !tail_zero[lane] && tail_set[lane] == set)
-        pins[tail_way[lane]] = 1'b1;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (entry_valid[lane][entry] && !entry_zero[lane][entry] && entry_set[lane][entry] == set)
+          pins[entry_way[lane][entry]] = 1'b1;
+      end
     end
     for (int tap = 0; tap < 8; tap++) begin
       if (tap_valid[tap] && !tap_zero[tap] && tap_set[tap] == set)
@@ -363,7 +369,7 @@ module bsm_grant (
         else $error("fill write to set %0d way %0d with a read scheduled", fill_write_set, fill_write_way);
       assert (bank_read_valid == reserved_now)
         else $error("bank schedule and read delay line disagree");
-      assert ((lane_push & head_valid & tail_valid & ~lane_pop) == 8'd0)
+      assert ((lane_push & lane_full & ~lane_pop) == 8'd0)
         else $error("grant queue overflow");
     end
   end

@@ -84,7 +84,6 @@ module bsm_miss_table (
     BUILD_IDLE,
     BUILD_BASE,
     BUILD_BASE_DATA,
-    BUILD_STRIDE,
     BUILD_STRIDE_DATA,
     BUILD_ACCUMULATE,
     BUILD_SEND
@@ -263,8 +262,9 @@ module bsm_miss_table (
   end
 
   // READ ADDRESS BUILDER
-  // base + tile_y x stride + tile_x x 128, one fill at a time, from the two
-  // context words read on the context port when it is free.
+  // base + tile_y x stride + tile_x x 128, one fill at a time. Both context
+  // words are read in two consecutive cycles that no commit can split, so the
+  // address comes from one version of the context.
   always_comb begin
     build_next = '0;
     for (int entry = 7; entry >= 0; entry--) begin
@@ -288,16 +288,7 @@ module bsm_miss_table (
           if (builder_grant)
             build_state <= BUILD_BASE_DATA;
         end
-        BUILD_BASE_DATA: begin
-          if (builder_grant)
-            build_state <= BUILD_STRIDE_DATA;
-          else
-            build_state <= BUILD_STRIDE;
-        end
-        BUILD_STRIDE: begin
-          if (builder_grant)
-            build_state <= BUILD_STRIDE_DATA;
-        end
+        BUILD_BASE_DATA: build_state <= BUILD_STRIDE_DATA;
         BUILD_STRIDE_DATA: build_state <= BUILD_ACCUMULATE;
         BUILD_ACCUMULATE: begin
           if (build_bit == 3'd6) begin
@@ -335,7 +326,7 @@ module bsm_miss_table (
 
   assign build_tile_y    = tile_y_of[build_entry];
   assign ar_addr         = {build_address, 7'd0};
-  assign builder_read    = (build_state == BUILD_BASE) | (build_state == BUILD_BASE_DATA) | (build_state == BUILD_STRIDE);
+  assign builder_read    = (build_state == BUILD_BASE) | (build_state == BUILD_BASE_DATA);
   assign builder_address = {channel_of[build_entry], build_state != BUILD_BASE};
   assign ar_id           = build_entry;
 
@@ -369,6 +360,8 @@ module bsm_miss_table (
         else $error("allocation into busy miss table entry %0d", alloc_entry);
       assert (!(ar_accept && state[ar_id] != ISSUE))
         else $error("read address accepted for entry %0d not waiting for it", ar_id);
+      assert (!(build_state == BUILD_BASE_DATA && !builder_grant))
+        else $error("frame word of a fill address read not granted");
     end
   end
 

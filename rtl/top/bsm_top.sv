@@ -905,7 +905,7 @@ module bsm_top (
 
   // LANES
   // A lane's root gate opens when a credit of the lane is reserved, four
-  // edges before the first beat reaches the lane, and closes once both
+  // edges before the first beat reaches the lane, and closes once all three
   // credits are back and the lane reports idle. It is held open throughout a
   // core reset.
 
