@@ -7,7 +7,6 @@ package bsm_ref_pkg;
   localparam int ENGINES = 8;
   localparam int CHANNELS = 64;
   localparam int SETS = 128;
-  localparam int WAYS = 4;
   localparam int BANKS = 8;
   localparam int ROWS = 16;
   localparam int MAX_WIDTH_SUM = 52;
