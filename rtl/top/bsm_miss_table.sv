@@ -77,7 +77,8 @@ module bsm_miss_table (
     ISSUE,     // read address not yet accepted
     FILL,      // beats arriving
     ENDED,     // last beat written, tag not yet valid
-    DONE       // tag valid, or the fill failed or went stale
+    DONE,      // tag valid, or the fill failed or went stale
+    DROPPED    // no read issued, freed without waiting for its waiters
   } entry_state_t;
 
   typedef enum logic [2:0] {
@@ -97,6 +98,7 @@ module bsm_miss_table (
   logic [5:0]         channel_of [0:7];
   logic [7:0]         error;
   logic [7:0]         failed;
+  logic [7:0]         issued;        // a read address went out for this allocation
 
   logic [7:0]         releasable;
   logic [7:0]         release_select;
@@ -119,6 +121,8 @@ module bsm_miss_table (
   logic [2:0]         build_bit;
   logic [6:0]         build_tile_y;
   logic [39:7]        build_address;
+  logic               build_match;    // pair read is the entry's own context
+  logic               build_drop;
   logic               ar_accept;
 
   // ENTRY FIELDS
@@ -170,6 +174,7 @@ module bsm_miss_table (
       end
       error            <= '0;
       failed           <= '0;
+      issued           <= '0;
       entry_stale      <= '0;
       alloc_pending    <= '0;
       validate_pending <= '0;
@@ -181,6 +186,7 @@ module bsm_miss_table (
           state[entry]         <= ISSUE;
           error[entry]         <= 1'b0;
           failed[entry]        <= 1'b0;
+          issued[entry]        <= 1'b0;
           entry_stale[entry]   <= 1'b0;
           alloc_pending[entry] <= 1'b1;
         end else begin
@@ -195,8 +201,14 @@ module bsm_miss_table (
 
           case (state[entry])
             ISSUE: begin
-              if (ar_accept && ar_id == 3'(entry))
-                state[entry] <= FILL;
+              // An entry whose read went out before a fab reset is already
+              // counted as a fill, so it ends as a stale fill, not dropped.
+              if (ar_accept && ar_id == 3'(entry)) begin
+                state[entry]  <= FILL;
+                issued[entry] <= 1'b1;
+              end else if (build_drop && build_entry == 3'(entry)) begin
+                state[entry] <= issued[entry] ? DONE : DROPPED;
+              end
             end
             FILL: begin
               // A stale or failed fill has no tag to write, so its waiters
@@ -220,7 +232,7 @@ module bsm_miss_table (
               if (validate_written[entry] || validate_dropped[entry])
                 state[entry] <= DONE;
             end
-            DONE: begin
+            DONE, DROPPED: begin
               if (release_select[entry])
                 state[entry] <= FREE;
             end
@@ -233,11 +245,13 @@ module bsm_miss_table (
   end
 
   // One entry is freed a cycle, so a parked lookup needs to watch only one
-  // released set.
+  // released set. A dropped entry is freed while engines still wait on it,
+  // and they see it go and look their tiles up again.
   always_comb begin
     release_select = '0;
     for (int entry = 7; entry >= 0; entry--) begin
-      releasable[entry] = (state[entry] == DONE) & ~entry_held[entry] & ~alloc_pending[entry];
+      releasable[entry] = (((state[entry] == DONE) & ~entry_held[entry]) | (state[entry] == DROPPED))
+                        & ~alloc_pending[entry];
       if (releasable[entry]) begin
         release_select        = '0;
         release_select[entry] = 1'b1;
@@ -255,7 +269,8 @@ module bsm_miss_table (
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       entry_valid[entry]    = (state[entry] != FREE);
-      entry_joinable[entry] = (state[entry] == ISSUE) | (state[entry] == FILL) | (state[entry] == ENDED);
+      entry_joinable[entry] = (state[entry] == ISSUE) | (state[entry] == FILL) | (state[entry] == ENDED)
+                            | (state[entry] == DROPPED);
       entry_done[entry]     = (state[entry] == DONE);
       entry_failed[entry]   = failed[entry];
     end
@@ -264,7 +279,10 @@ module bsm_miss_table (
   // READ ADDRESS BUILDER
   // base + tile_y x stride + tile_x x 128, one fill at a time. Both context
   // words are read in two consecutive cycles that no commit can split, so the
-  // address comes from one version of the context.
+  // address comes from one version of the context. A commit can still fall
+  // between the lookup and the pair read. The pair then holds another epoch
+  // or a frame without the tile, so no read is issued and the entry is
+  // dropped. A stale entry is dropped as well.
   always_comb begin
     build_next = '0;
     for (int entry = 7; entry >= 0; entry--) begin
@@ -291,7 +309,9 @@ module bsm_miss_table (
         BUILD_BASE_DATA: build_state <= BUILD_STRIDE_DATA;
         BUILD_STRIDE_DATA: build_state <= BUILD_ACCUMULATE;
         BUILD_ACCUMULATE: begin
-          if (build_bit == 3'd6) begin
+          if (build_drop)
+            build_state <= BUILD_IDLE;
+          else if (build_bit == 3'd6) begin
             build_state <= BUILD_SEND;
             ar_valid    <= 1'b1;
           end
@@ -315,6 +335,9 @@ module bsm_miss_table (
       build_address <= context_rdata[39:7] + {26'd0, tile_x_of[build_entry]};
     if (build_state == BUILD_STRIDE_DATA) begin
       build_stride <= context_rdata[23:7];
+      build_match  <= (context_rdata[41:40] == entry_epoch[build_entry])
+                    & ({1'b0, tile_x_of[build_entry]} < context_rdata[31:24])
+                    & ({1'b0, tile_y_of[build_entry]} < context_rdata[39:32]);
       build_bit    <= '0;
     end
     if (build_state == BUILD_ACCUMULATE) begin
@@ -324,6 +347,7 @@ module bsm_miss_table (
     end
   end
 
+  assign build_drop      = (build_state == BUILD_ACCUMULATE) & (~build_match | entry_stale[build_entry]);
   assign build_tile_y    = tile_y_of[build_entry];
   assign ar_addr         = {build_address, 7'd0};
   assign builder_read    = (build_state == BUILD_BASE) | (build_state == BUILD_BASE_DATA);

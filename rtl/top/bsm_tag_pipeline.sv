@@ -92,6 +92,7 @@ module bsm_tag_pipeline (
   logic [2:0]          engine_entry [0:7];
   logic [7:0]          engine_error;     // next answer is a zero tile for a failed fill
   logic [7:0]          engine_replay;
+  logic [7:0]          engine_count;     // own fill ended, not yet counted
 
   // PICK
   logic [7:0]          eligible;
@@ -112,6 +113,7 @@ module bsm_tag_pipeline (
   logic                compare_credit;
   logic                compare_error;
   logic                compare_replay;
+  logic                compare_count;
 
   logic                forward_select;
   logic [15:0]         compare_tag;
@@ -240,6 +242,7 @@ module bsm_tag_pipeline (
     compare_credit  <= credit_available[pick_engine];
     compare_error   <= engine_error[pick_engine];
     compare_replay  <= engine_replay[pick_engine];
+    compare_count   <= engine_count[pick_engine];
   end
 
   // COMPARE
@@ -383,7 +386,11 @@ module bsm_tag_pipeline (
   assign alloc_tile_y  = miss_tile_y;
   assign alloc_way     = victim;
   assign alloc_epoch   = miss_epoch;
-  assign count_miss    = alloc_valid;
+
+  // A fill is counted at its engine's next compare, once it is known to have
+  // been read. An allocation dropped before its read is not counted. Compares
+  // come one a cycle, fill ends do not.
+  assign count_miss = compare_valid & compare_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,17 +421,20 @@ module bsm_tag_pipeline (
     logic [2:0]    entry_q;
     logic          error_q;
     logic          replay_q;
+    logic          count_q;
     logic [6:0]    park_set;
     logic          compared;
     logic          handled;
     logic          fill_done;
+    logic          fill_dropped;
     logic          park_wake;
 
-    assign compared  = compare_valid & (compare_engine == 3'(engine));
-    assign handled   = miss_valid & (miss_engine == 3'(engine));
-    assign fill_done = (state == ENGINE_WAIT_FILL) & entry_done[entry_q];
-    assign park_wake = (read_done_valid & (read_done_set == park_set))
-                     | (release_valid & (release_set == park_set));
+    assign compared     = compare_valid & (compare_engine == 3'(engine));
+    assign handled      = miss_valid & (miss_engine == 3'(engine));
+    assign fill_done    = (state == ENGINE_WAIT_FILL) & entry_done[entry_q];
+    assign fill_dropped = (state == ENGINE_WAIT_FILL) & ~entry_valid[entry_q];
+    assign park_wake    = (read_done_valid & (read_done_set == park_set))
+                        | (release_valid & (release_set == park_set));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -454,7 +464,7 @@ module bsm_tag_pipeline (
             end
           end
           ENGINE_WAIT_FILL: begin
-            if (fill_done)
+            if (fill_done || fill_dropped)
               state <= ENGINE_IDLE;
           end
           ENGINE_WAIT_CREDIT: begin
@@ -481,6 +491,7 @@ module bsm_tag_pipeline (
         hold_q   <= 1'b0;
         error_q  <= 1'b0;
         replay_q <= 1'b0;
+        count_q  <= 1'b0;
       end else begin
         if (handled && (join_fill || alloc_valid))
           hold_q <= 1'b1;
@@ -490,10 +501,17 @@ module bsm_tag_pipeline (
         if (compared && resolve) begin
           error_q  <= 1'b0;
           replay_q <= 1'b0;
-        end else if (fill_done) begin
-          error_q  <= entry_failed[entry_q];
+        end else if (fill_done || fill_dropped) begin
+          error_q  <= fill_done & entry_failed[entry_q];
           replay_q <= 1'b1;
         end
+
+        // Entry numbers follow engines, so the engine owning the entry
+        // allocated the fill.
+        if (pick_onehot[engine])
+          count_q <= 1'b0;
+        else if (fill_done && entry_q == 3'(engine))
+          count_q <= 1'b1;
       end
     end
 
@@ -509,6 +527,7 @@ module bsm_tag_pipeline (
     assign engine_entry[engine]  = entry_q;
     assign engine_error[engine]  = error_q;
     assign engine_replay[engine] = replay_q;
+    assign engine_count[engine]  = count_q;
   end
 
   // CHECKS
