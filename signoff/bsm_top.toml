@@ -34,3 +34,10 @@ name = "bsm_lane"
 lef = "build/flow/bsm_lane/bsm_lane.lef"
 gds = "build/flow/bsm_lane/6_final.gds"
 lib = { slow = "build/flow/bsm_lane/bsm_lane_slow.lib", fast = "build/flow/bsm_lane/bsm_lane_fast.lib", typical = "build/flow/bsm_lane/bsm_lane_typical.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and functional modes hold the scan controls at 0"

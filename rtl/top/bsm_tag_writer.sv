@@ -221,12 +221,21 @@ module bsm_tag_writer (
     merge_write   = 1'b0;
     merge_dropped = 1'b0;
     case (operation)
+      // Slots are written with constant indices. Yosys turns a variable
+      // part-select write into a shift by a negative offset, and Verilator
+      // ignores that offset when it simulates the Yosys output.
       OP_ALLOC: begin
-        merge_word[16 * operation_way +: 16] = {1'b0, operation_tag};
+        for (int way = 0; way < 4; way++) begin
+          if (operation_way == 2'(way))
+            merge_word[16 * way +: 16] = {1'b0, operation_tag};
+        end
         merge_write = 1'b1;
       end
       OP_VALIDATE: begin
-        merge_word[16 * operation_way +: 16] = {1'b1, operation_tag};
+        for (int way = 0; way < 4; way++) begin
+          if (operation_way == 2'(way))
+            merge_word[16 * way +: 16] = {1'b1, operation_tag};
+        end
         merge_write   = ~entry_stale[operation_entry];
         merge_dropped = entry_stale[operation_entry];
       end
