@@ -1414,6 +1414,21 @@ module bsm_tb;
     end
   endtask
 
+  // A tile whose only fault is one block width above 8
+  function automatic tile_bits_t wide_block_tile(int block, int width);
+    tile_bits_t tile;
+    int sum;
+    tile = model::random_bits(bench_state);
+    tile[128 + 4 * block +: 4] = 4'(width);
+    sum = width;
+    for (int other = 0; other < 16; other++)
+      if (other != block) begin
+        tile[128 + 4 * other +: 4] = 4'(below(MAX_WIDTH_SUM - sum < 8 ? MAX_WIDTH_SUM - sum + 1 : 9));
+        sum += int'(tile[128 + 4 * other +: 4]);
+      end
+    return tile;
+  endfunction
+
   task automatic run_malformed();
     context_t ctx;
     key_t requests [$];
@@ -1473,6 +1488,20 @@ module bsm_tb;
         send(below(ENGINES), requests[index]);
       drain();
     end
+
+    // Width 9 and one of 10 to 15 in every block position on every lane
+    contexts[8] = make_context(8, 0, 32, ENGINES, 1);
+    for (int engine = 0; engine < ENGINES; engine++)
+      for (int block = 0; block < 16; block++) begin
+        model::memory_override[33'(tile_address(contexts[8], 7'(block), 7'(engine)) >> 7)] = wide_block_tile(block, 9);
+        model::memory_override[33'(tile_address(contexts[8], 7'(16 + block), 7'(engine)) >> 7)] =
+          wide_block_tile(block, 10 + (engine + block) % 6);
+      end
+    commit_checked(8, contexts[8]);
+    for (int column = 0; column < 32; column++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        send(engine, make_key(8, column, engine));
+    drain();
     check_counters();
   endtask
 
@@ -1924,7 +1953,6 @@ module bsm_tb;
     @(negedge scan_clk);
     scan_en = 0;
     scan_mode = 0;
-    scan_running = 0;
 
     // Back to functional use through every reset
     core_rst_n = 0;
@@ -1942,11 +1970,18 @@ module bsm_tb;
     cfg_rst_n = 1;
     fab_rst_n = 1;
     wait_core_ready();
+
+    // Leave scan_clk running, because with scan_mode at 0 it must reach no clock root
+    u_monitor.clear_phases();
+    u_monitor.phase_check_on = 1;
+    check_core_period(hi_period);
     set_ready(100);
     commit_all(2);
     for (int count = 0; count < 32; count++)
       send(count % ENGINES, random_key(count % 2));
     drain();
+    expect_register(STATUS, 32'h1, 32'h3, "STATUS after scan");
+    u_monitor.phase_check_on = 0;
     check_counters();
   endtask
 
