@@ -42,7 +42,7 @@ First review
      - With one bank per tile, bank collisions cost about 10% of throughput (112 to 121 pixels per cycle).
      - serious
      - Each tile striped over four banks, channel and tile_y folded into the bank bits, a third lane input half as the first fallback.
-     - ``test=workload``, FIGURE pixels_per_cycle on random keys and on same-position keys
+     - ``test=workload``, FIGURE pixels_per_cycle on random keys and on same-position keys. The third input buffer was needed (117 with two). The figure is 127.43, still under 128, and stays open.
    * - O6
      - The kit's bank model ORs writes into the array and the small SRAM has no model, so no refill could be checked.
      - moderate
@@ -67,7 +67,7 @@ First review
      - Context valid bits were random after power-on, so an unwritten channel issued an AR to a random address.
      - serious
      - 64 context valid bits in flops, cleared by cfg_rst_n.
-     - ``test=zero_tiles`` (every unwritten channel after reset, no AR); four-state reset simulation (not written yet)
+     - ``test=malformed`` (every unwritten channel after reset, no AR); four-state reset simulation (make xcheck)
    * - L3
      - A lane whose root gate was shut through reset was never reset, and could drive pix_valid or return credits.
      - serious

@@ -60,7 +60,7 @@ Units
      - glitch-free mux, test muxes, divider, forwarded clocks, lane root gates, reset synchronizers
    * - lane
      - bsm_lane x8
-     - tile input halves, header decode, row unpacker, staging ring, pixel port
+     - three tile input buffers, header decode, row unpacker, staging ring, pixel port
 
 Hit path
 --------
@@ -100,9 +100,12 @@ Hit path
 An uncontended hit takes 14 cycles against the specification's limit of 18.
 The four spare cycles are kept for wire registers that placement may call for, and such a register goes on every bank-to-lane path or none, so the grant schedule stays exact.
 
-Throughput follows from the lane rate.
+Throughput follows from the lane rate, provided the next tile reaches a lane before its buffered rows run out.
 Each lane delivers one tile per 16 cycles and takes eight beats per tile, so each lane loads half a bus and the eight buses run at 50% on average.
 Striping each tile over four banks keeps a tile's bank holding to two cycles, and folding channel and tile_y into the bank bits spreads engines that work on the same tile position of different channels.
+The lane has three tile input buffers, so beat 0 of a tile may arrive up to 27 cycles after the credit that the lane returns, and the lane still delivers one row per cycle.
+With two buffers the slack was 11 cycles, and the workload gave 117 pixels per cycle.
+With three it gives 127.43 on random resident tiles and 128.00 on one position over eight channels, because a lane's next tile sometimes waits longer than 27 cycles for its bank windows.
 
 Clocks and modes
 ----------------
@@ -174,10 +177,35 @@ The minimum reset length of 64 ns covers the synchronizers, the holding flops, t
 Floorplan
 ---------
 
-The first cut is sized from the plan's 0.14 um2 per instance after the scan-flop swap, and is redone from the first synthesis.
+The first cut was sized from 0.14 um2 per instance after the scan-flop swap.
+It was redone from the first synthesis, which gave these figures.
 
-* Lane: 24,000 instances x 0.14 um2 = 3,360 um2 of cells, which at 58% gives a core of 5,790 um2, about 50 x 116 um.
-* Top: 16,000 instances x 0.14 um2 = 2,240 um2 of cells, eight banks of 33.25 x 84 um (22,340 um2), two small SRAMs of 16.72 x 21.6 um (720 um2) and eight lanes (46,400 um2) add up to 71,700 um2. At 52% that is a core of 137,900 um2, about 525 x 263 um at 2:1.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first cut
+     - synthesized
+   * - lane cells
+     - 24,000
+     - 25,603 (STAGE_ROWS 12, three input buffers, 7,143 flops)
+   * - lane cell area after the scan swap
+     - 3,360 um2
+     - 4,560 um2 (0.178 um2 per instance)
+   * - lane die at 58%
+     - about 50 x 116 um
+     - 60.48 x 136.08 um
+   * - top's own cells
+     - 16,000
+     - 36,762
+   * - top die at 52%
+     - about 525 x 263 um
+     - 609.55 x 306.72 um
+
+STAGE_ROWS is 12, the value within 4 to 12 that comes nearest 24,000 lane instances (the lane gave 19,597 cells at 8 with two input buffers).
+The top's cell area is 5,746 um2 after the swap, the ten SRAMs and eight lane outlines take 88,907 um2, and the taps about 460 um2.
+At 52% that gives a core of 605.2 x 302.4 um at 2:1.
+The top's own count is more than twice the first estimate, because the bank beat and hold registers, the crossbar select and output registers and the fill FIFOs are about 12,000 cells, and every flop of the kit drives only an inverted output, which adds about 3,800 inverters.
 
 The lanes sit in one row along the north edge, R0, in engine order from west to east, 12 um apart.
 A lane's data flows from south to north, so crossbar inputs enter on its south edge and pixels leave on its north edge, and its clock pin is at the middle of its south edge.
