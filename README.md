@@ -12,15 +12,15 @@ The review findings and their tests are in [doc/design_review.rst](doc/design_re
 ## Status
 
 Not signed off. Both levels are synthesized and placed; nothing is routed yet, so no sign-off run of the timing, layout or deck checks exists.
-The figures below come from the commit that last changed this file, and each names its run.
+The figures below come from the commit that last changed this file, and each names its run. Bench and mutant figures are from `make -j3 ci` on that commit (about 12 minutes on 15 cores).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, all lanes | at least 128 pixels per cycle | 127.43 (miss, listed in signoff/pending) | bench `test=workload` |
 | hit latency | at most 18 core cycles | 15 | bench `test=latency` |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make test` (mutants) |
-| func_hi setup at SS | no negative slack | placement only, see runs/ | runs/placement.rst |
-| func_lo setup at SS | no negative slack | placement only, see runs/ | runs/placement.rst |
+| func_hi setup at SS | no negative slack | at placement with ideal clocks: lane +30.6 ps, top +13.3 ps on the RTL before the fill-drop and tag-writer changes; top runs on the current RTL read -58 to -236 ps and are not settled | runs/placement.rst |
+| func_lo setup at SS | no negative slack | at placement: lane +270.3 ps, top +30.7 ps (same run) | runs/placement.rst |
 | hold at FF, every mode | no negative slack | not measured yet (no clock tree) | |
 | core-clock skew | at most 100 ps | not measured yet | |
 | insertion from either PLL pin | at most 595 ps | not measured yet | |
@@ -37,6 +37,7 @@ Open items:
 
 - Throughput is 127.43 pixels per cycle on random resident tiles, against 128. The lane's third input buffer (the plan's first fallback) raised it from 117, and a fourth-buffer trial reached 127.98 to 128.00 over three seeds, so it was not taken. The cause is bank-window collisions that delay a lane's next tile past its buffering.
 - The top's own logic synthesizes to about 36,800 cells against the plan's estimate of 16,000 (the specification's cell count of 32,000, with sign-off's 1.5 times allowance). The datapath registers (bank beat and hold registers, crossbar, FIFOs) and the inverters after the kit's QN-only flops account for most of it.
+- The top's placement has not been repeated to a settled result on the current RTL, so the placed-timing target of the trial netlist is met only on the earlier RTL.
 - Clock tree, routing, GDS, hand-off views and every sign-off check beyond function and early constraints are not run yet.
 - The four-state reset check (`make xcheck`) passed on the RTL before the grant queue was widened, and now stops in Icarus on an array assignment in the grant unit. It is not part of CI.
 
