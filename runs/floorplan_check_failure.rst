@@ -11,7 +11,7 @@ The check then failed as it should, with exit code 1:
      pix_data[0] (south)
    chain 1                      does not reach scan_in[1]                                         FAIL
    scan chains                  2 traced, 1 broken                       2 whole                  FAIL
-   scan flops off chains        3013 off, 0 twice                        0                        FAIL
+   scan flops off chains        3466 off, 0 twice                        0                        FAIL
    check_floorplan bsm_lane: 5 failed
 
 Without ``LEVEL``, or with a database that cannot be read, it stops with exit code 2.

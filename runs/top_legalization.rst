@@ -32,5 +32,4 @@ Two changes followed:
      - -106
 
 Both lines are on the same netlist.
-The run after that, with the pin change and a newer RTL, is recorded in the placement run of both levels.
-Legalization there still moved a buffer 29 um, and the second repair left func_hi at +13.3 ps.
+The next netlist, placed with the pin change as well, reached +13.3 ps in func_hi, although legalization still moved one buffer 29 um there.

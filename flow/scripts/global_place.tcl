@@ -27,13 +27,6 @@ if { $level == "bsm_lane" } {
   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 }
 
-# HIGH FANOUT NETS
-# The scan enable and the resets reach thousands of pins. Buffered here, on
-# the coarse placement, they no longer stop the resizer inside timing-driven
-# placement, which failed with RSZ-2008 on the scan enable at the top.
-estimate_parasitics -placement
-repair_design
-
 # PLACEMENT
 # The placer's own congestion estimate counts the lanes' obstructed layers as
 # full, and at the top it inflated cells for 2,000 iterations while global

@@ -55,6 +55,21 @@ proc drive_scan_out { port_name net } {
   }
 }
 
+# Returns the net that a chain starts from: the scan input's port buffer,
+# added here, because the port had no load before the chains were stitched.
+proc scan_input { chain } {
+  global block
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+  set output [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $output
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Puts a lockup latch after a chain net, on the clock of the flop that drives
 # it, and returns the latch's output net.
 proc insert_lockup { net clock chain index } {
@@ -85,7 +100,7 @@ if { $level == "bsm_lane" } {
     lset chains $chain [concat [lindex $chains $chain] [list [lindex $flop 0]]]
   }
   for {set chain 0} {$chain < 2} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [scan_input $chain]
     foreach inst [lindex $chains $chain] {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -143,7 +158,7 @@ if { $level == "bsm_top" } {
     set segment [lsort -integer -index 2 $segment]
     set segment [lsort -index 0 $segment]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [scan_input $chain]
     set previous_root ""
     set previous_clock "NULL"
     foreach entry $segment {

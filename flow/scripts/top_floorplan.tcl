@@ -135,36 +135,6 @@ foreach inst $small_srams {
   }
 }
 
-# LANE SERVICE STRIPS
-# Each lane's request queue, crossbar output register and root gate are held
-# in a strip of the band just under the lane. Left free, the placer pulled
-# the queues up to the request pins above the lanes, and the queue-head pick
-# then crossed the lane row twice on its way to the tag SRAM. The placers keep
-# other cells out of a region, so the strip is only 8.64 um tall and leaves
-# the rest of the band to the crossbar select logic.
-set strip_top [expr {$lane_y - 2.0}]
-set strip_bottom [expr {$strip_top - 8.64}]
-set strip_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp {^u_queue(\d)\\?/} $name -> engine]
-    || [regexp {^u_crossbar\\?/g_lane\\?\[(\d)\\?\]} $name -> engine]
-    || [regexp {^u_lane_gate(\d)\\?/} $name -> engine] } {
-    dict lappend strip_cells $engine $inst
-  }
-}
-for {set engine 0} {$engine < 8} {incr engine} {
-  set x [expr {$lane_x0 + $engine * $lane_pitch}]
-  set region [odb::dbRegion_create $block lane${engine}_strip]
-  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
-    [expr {round(($x + $lane_width) * $dbu)}] [expr {round($strip_top * $dbu)}]
-  set group [odb::dbGroup_create $region lane${engine}_strip]
-  foreach inst [dict get $strip_cells $engine] {
-    $group addInst $inst
-  }
-  puts "lane $engine strip: [llength [$group getInsts]] cells"
-}
-
 # HALOS
 # A 2 um keep-out around every macro, which also cuts the rows there.
 set halo [expr {round(2.0 * $dbu)}]

@@ -6,6 +6,8 @@ The block is one top level, `bsm_top` (shared logic and ten SRAMs), and eight co
 
 ![bsm_top after placement](doc/images/bsm_top_placed.png)
 
+The pictures are made by `make -C flow pictures`.
+
 The specification is [doc/interface.rst](doc/interface.rst) (ports, registers, formats, resets) with [doc/plan.rst](doc/plan.rst) (units, clocking, floorplan, budgets).
 The review findings and their tests are in [doc/design_review.rst](doc/design_review.rst), and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 
@@ -19,25 +21,25 @@ The figures below come from the commit that last changed this file, and each nam
 | throughput, all lanes | at least 128 pixels per cycle | 127.43 (miss, listed in signoff/pending) | bench `test=workload` |
 | hit latency | at most 18 core cycles | 15 | bench `test=latency` |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make test` (mutants) |
-| func_hi setup at SS | no negative slack | at placement with ideal clocks: lane +30.6 ps, top +13.3 ps on the RTL before the fill-drop and tag-writer changes; top runs on the current RTL read -58 to -236 ps and are not settled | runs/placement.rst |
-| func_lo setup at SS | no negative slack | at placement: lane +270.3 ps, top +30.7 ps (same run) | runs/placement.rst |
+| func_hi setup at SS | no negative slack | at placement with ideal clocks: lane +29.3 ps, top -80.2 ps (miss), on netlists synthesized before the tag-writer rewrite | runs/placement.rst |
+| func_lo setup at SS | no negative slack | at placement: lane +282.6 ps, top +17.5 ps (same run) | runs/placement.rst |
 | hold at FF, every mode | no negative slack | not measured yet (no clock tree) | |
 | core-clock skew | at most 100 ps | not measured yet | |
 | insertion from either PLL pin | at most 595 ps | not measured yet | |
 | cfg_clk insertion | at most 420 ps | not measured yet | |
 | idle power | at most 15% of func_hi full load | not measured yet | |
-| SLVT share | at most 28% of instances | 6.8% lane, 5.1% top, at placement | runs/placement.rst |
+| SLVT share | at most 28% of instances | 7.7% lane, 7.9% top, at placement | runs/placement.rst |
 | lane utilization at start | 58% | 58.0% | floorplan check |
 | top utilization at start | 52% | 52.0% | runs/placement.rst |
 | channel between lanes | at most 12 um | 12 um by the floorplan script | runs/placement.rst |
-| outline | about 2:1, long side north | 609.6 x 306.7 um | runs/placement.rst |
+| outline | about 2:1, long side north | 609.6 x 308.9 um (1.97) | runs/placement.rst |
 | static IR drop | lane 1.0%, top 2.0% (3% per rail) | not measured yet | |
 
 Open items:
 
 - Throughput is 127.43 pixels per cycle on random resident tiles, against 128. The lane's third input buffer (the plan's first fallback) raised it from 117, and a fourth-buffer trial reached 127.98 to 128.00 over three seeds, so it was not taken. The cause is bank-window collisions that delay a lane's next tile past its buffering.
 - The top's own logic synthesizes to about 36,800 cells against the plan's estimate of 16,000 (the specification's cell count of 32,000, with sign-off's 1.5 times allowance). The datapath registers (bank beat and hold registers, crossbar, FIFOs) and the inverters after the kit's QN-only flops account for most of it.
-- The top's placement has not been repeated to a settled result on the current RTL, so the placed-timing target of the trial netlist is met only on the earlier RTL.
+- The top misses the placed-timing aim of about -45 ps in func_hi (-80.2 ps). Its worst paths run from the request queues, which the placer puts above the lane row, across the lanes to the tag and context SRAMs at the bank-row centre. Placing each queue under its lane gave -236 ps (runs/top_queue_placement.rst), so the fix is a register between queue head and pick, paid from the four spare cycles of the hit-latency budget.
 - Clock tree, routing, GDS, hand-off views and every sign-off check beyond function and early constraints are not run yet.
 - The four-state reset check (`make xcheck`) passed on the RTL before the grant queue was widened, and now stops in Icarus on an array assignment in the grant unit. It is not part of CI.
 
