@@ -73,32 +73,35 @@ Hit path
    * - 0
      - request accepted into its queue
    * - 1
-     - queue head picked, tag and context SRAM addresses driven
+     - queue head copied into the lookup pipeline's head register
    * - 2
-     - tag and context data out, four-way compare with epoch and forwarding, hit way registered
+     - head picked, tag and context SRAM addresses driven
    * - 3
-     - grant against the lane's credit and the bank schedule
+     - tag and context data out, four-way compare with epoch and forwarding, hit way registered
    * - 4
-     - bank request registered in the first bank's channel
+     - grant against the lane's credit and the bank schedule
    * - 5
-     - word 0 read
+     - bank request registered in the first bank's channel
    * - 6
-     - low half into the bank's beat register, high half into its hold register
+     - word 0 read
    * - 7
-     - broadcast across the row, lane select, lane output register in the top
+     - low half into the bank's beat register, high half into its hold register
    * - 8
+     - broadcast across the row, lane select, lane output register in the top
+   * - 9
      - lane input register, beat 0
-   * - 9 to 10
+   * - 10 to 11
      - beats 1 and 2, header and row 0 complete
-   * - 11 to 12
+   * - 12 to 13
      - row 0 unpacked in two stages
-   * - 13
-     - staging write
    * - 14
+     - staging write
+   * - 15
      - pixel output register, row 0 valid
 
-An uncontended hit takes 14 cycles against the specification's limit of 18.
-The four spare cycles are kept for wire registers that placement may call for, and such a register goes on every bank-to-lane path or none, so the grant schedule stays exact.
+An uncontended hit loads the pixel output register at the edge that ends cycle 15, so the bench measures 16 cycles against the specification's limit of 18.
+The head register at cycle 1 was added after placement, because the queues sit by their ports above the lane row and the pick, tag and context addresses sit at the bank-row centre.
+The three spare cycles are kept for wire registers that placement may call for, and such a register goes on every bank-to-lane path or none, so the grant schedule stays exact.
 
 Throughput follows from the lane rate, provided the next tile reaches a lane before its buffered rows run out.
 Each lane delivers one tile per 16 cycles and takes eight beats per tile, so each lane loads half a bus and the eight buses run at 50% on average.

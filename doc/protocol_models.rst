@@ -161,3 +161,4 @@ What the models leave out
 * The pipeline model has no commit, no context read and no bank data. A lookup of the committing channel that is in pick or compare when the context is written must be sent back to pick like the resolved answers, or it can allocate with the old epoch after the stale marking and deliver an old tile after a newer one. That rule follows from CX2 but is not checked by either model.
 * Core, cfg and fab resets, the fab-side reissue of reads and the lane's own pipeline are not modelled.
 * Round-robin pick and the victim pointer are replaced by a free choice each cycle, which covers them.
+* The head register in front of the pick is not modelled. It delays every head by one cycle and holds no head in the cycle after a pop, so the pick sees the same sequence of heads one cycle later. An assertion in the lookup pipeline compares each held head with its queue's head in every bench run.

@@ -7,3 +7,5 @@ top_queue_placement,bsm_top,detailed placement,-236,-5071,not run,not run,not ru
 top_queue_placement,bsm_top,resize,-687,-34852,not run,not run,not run,not run
 placement,bsm_lane,detailed placement,29.3,0,not run,0,not run,4687
 placement,bsm_top,detailed placement,-80.2,-1131,not run,0,not run,95811
+top_head_stage,bsm_top,detailed placement,-55.1,-3531,not run,not run,not run,not recorded
+top_head_stage,bsm_top,detailed placement,-31.1,-181,not run,not run,not run,95912

@@ -94,6 +94,13 @@ module bsm_tag_pipeline (
   logic [7:0]          engine_replay;
   logic [7:0]          engine_count;     // own fill ended, not yet counted
 
+  // HEAD STAGE
+  logic [7:0]          staged_valid;
+  logic [5:0]          staged_channel  [0:7];
+  logic [6:0]          staged_tile_x   [0:7];
+  logic [6:0]          staged_tile_y   [0:7];
+  logic [6:0]          staged_set      [0:7];
+
   // PICK
   logic [7:0]          eligible;
   logic [7:0]          pick_onehot;
@@ -115,6 +122,7 @@ module bsm_tag_pipeline (
   logic                compare_replay;
   logic                compare_count;
 
+  logic [63:0]         valid_copy;      // ctx_valid, one core cycle late
   logic                forward_select;
   logic [15:0]         compare_tag;
   logic [3:0]          array_hit;
@@ -196,8 +204,29 @@ module bsm_tag_pipeline (
     assign entries_epoch[index]   = entry_epoch[index];
   end
 
+  // HEAD STAGE
+  // The queues sit by their ports, far from the tag and context arrays, so
+  // each head is registered before the pick. A queue's head changes only
+  // when it is popped, and the copy is marked invalid for the cycle after a
+  // pop, so a stale head is never picked.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      staged_valid <= '0;
+    else
+      staged_valid <= head_valid & ~pop;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 8; engine++) begin
+      staged_channel[engine] <= heads_channel[engine];
+      staged_tile_x[engine]  <= heads_tile_x[engine];
+      staged_tile_y[engine]  <= heads_tile_y[engine];
+      staged_set[engine]     <= heads_set[engine];
+    end
+  end
+
   // PICK
-  assign eligible = engine_idle & head_valid;
+  assign eligible = engine_idle & staged_valid;
 
   assign pick_enable = tag_port_free & context_port_free;
 
@@ -214,8 +243,8 @@ module bsm_tag_pipeline (
     for (int engine = 0; engine < 8; engine++) begin
       if (pick_onehot[engine]) begin
         pick_engine    = 3'(engine);
-        lookup_set     = heads_set[engine];
-        lookup_channel = heads_channel[engine];
+        lookup_set     = staged_set[engine];
+        lookup_channel = staged_channel[engine];
       end
     end
   end
@@ -236,13 +265,22 @@ module bsm_tag_pipeline (
   always_ff @(posedge clk) begin
     compare_engine  <= pick_engine;
     compare_channel <= lookup_channel;
-    compare_tile_x  <= heads_tile_x[pick_engine];
-    compare_tile_y  <= heads_tile_y[pick_engine];
+    compare_tile_x  <= staged_tile_x[pick_engine];
+    compare_tile_y  <= staged_tile_y[pick_engine];
     compare_set     <= lookup_set;
     compare_credit  <= credit_available[pick_engine];
     compare_error   <= engine_error[pick_engine];
     compare_replay  <= engine_replay[pick_engine];
     compare_count   <= engine_count[pick_engine];
+  end
+
+  // CONTEXT VALID COPY
+  // The valid bits live in the cfg unit at the west end of the bank row. A
+  // local copy keeps the 64-way select next to the compare. A valid bit
+  // changes at the cfg edge that raises B, so a request sent after B meets
+  // the new value.
+  always_ff @(posedge clk) begin
+    valid_copy <= ctx_valid;
   end
 
   // COMPARE
@@ -287,7 +325,7 @@ module bsm_tag_pipeline (
   // A lookup in the same set as the miss being handled in this cycle saw the
   // set before that miss allocates, so it is dropped and looked up again.
   assign kill      = compare_valid & miss_valid & (miss_set == compare_set);
-  assign zero      = compare_error | ~ctx_valid[compare_channel] | ~in_frame;
+  assign zero      = compare_error | ~valid_copy[compare_channel] | ~in_frame;
   assign answer    = compare_valid & ~kill & (zero | hit);
   assign resolve   = answer & compare_credit;
   assign no_credit = answer & ~compare_credit;
@@ -541,6 +579,15 @@ module bsm_tag_pipeline (
                     && tag_word[16 * first +: 15] == tag_word[16 * second +: 15]))
             else $error("set %0d holds one tile valid in ways %0d and %0d", compare_set, first, second);
         end
+      end
+    end
+    for (int engine = 0; engine < 8; engine++) begin
+      if (rst_n && staged_valid[engine]) begin
+        assert (head_valid[engine] && staged_set[engine] == heads_set[engine]
+                && staged_channel[engine] == heads_channel[engine]
+                && staged_tile_x[engine] == heads_tile_x[engine]
+                && staged_tile_y[engine] == heads_tile_y[engine])
+          else $error("staged head of engine %0d differs from its queue head", engine);
       end
     end
     if (rst_n && alloc_valid) begin
