@@ -280,6 +280,11 @@ Port delays count from the mean clock arrival at the registers.
 
 In scan_shift every port has 55% of scan_clk (5.5 ns).
 
+The lane's own budgets follow from these.
+Its pixel port gets the top's 40% plus 25 ps of wire and the 100 ps skew window on the setup side, and on the hold side it must accept pix_ready 100 ps before its mean clock arrival.
+The hold padding that this needs on pix_ready (about 116 ps at the fast corner) broke setup while pix_ready fed the staging counters and the row issue through seven gates.
+The lane's pixel port therefore has a skid register behind its output register, and takes a row from staging whenever the skid register is empty, so pix_ready drives only the two load enables.
+
 Power and threshold voltage
 ---------------------------
 

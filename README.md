@@ -18,17 +18,17 @@ The figures below come from the commit that last changed this file, and each nam
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all lanes | at least 128 pixels per cycle | 127.43 (miss, listed in signoff/pending) | bench `test=workload` |
-| hit latency | at most 18 core cycles | 15 | bench `test=latency` |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make test` (mutants) |
-| func_hi setup at SS | no negative slack | at placement with ideal clocks: lane +29.3 ps, top -80.2 ps (miss), on netlists synthesized before the tag-writer rewrite | runs/placement.rst |
-| func_lo setup at SS | no negative slack | at placement: lane +282.6 ps, top +17.5 ps (same run) | runs/placement.rst |
+| throughput, all lanes | at least 128 pixels per cycle | 127.7 (miss, listed in signoff/pending) | bench `test=workload` |
+| hit latency | at most 18 core cycles | 16 | bench `test=latency` |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` (mutants) |
+| func_hi setup at SS | no negative slack | at placement with ideal clocks: lane +29.3 ps (runs/placement.rst), top -31.1 ps (within the placement aim of about -45 ps) | runs/top_head_stage.rst |
+| func_lo setup at SS | no negative slack | at placement: lane +282.6 ps, top +42.7 ps | runs/placement.rst, runs/top_head_stage.rst |
 | hold at FF, every mode | no negative slack | not measured yet (no clock tree) | |
 | core-clock skew | at most 100 ps | not measured yet | |
 | insertion from either PLL pin | at most 595 ps | not measured yet | |
 | cfg_clk insertion | at most 420 ps | not measured yet | |
 | idle power | at most 15% of func_hi full load | not measured yet | |
-| SLVT share | at most 28% of instances | 7.7% lane, 7.9% top, at placement | runs/placement.rst |
+| SLVT share | at most 28% of instances | 7.7% lane, 8.4% top, at placement | runs/placement.rst, runs/top_head_stage.rst |
 | lane utilization at start | 58% | 58.0% | floorplan check |
 | top utilization at start | 52% | 52.0% | runs/placement.rst |
 | channel between lanes | at most 12 um | 12 um by the floorplan script | runs/placement.rst |
@@ -37,9 +37,8 @@ The figures below come from the commit that last changed this file, and each nam
 
 Open items:
 
-- Throughput is 127.43 pixels per cycle on random resident tiles, against 128. The lane's third input buffer (the plan's first fallback) raised it from 117, and a fourth-buffer trial reached 127.98 to 128.00 over three seeds, so it was not taken. The cause is bank-window collisions that delay a lane's next tile past its buffering.
-- The top's own logic synthesizes to about 36,800 cells against the plan's estimate of 16,000 (the specification's cell count of 32,000, with sign-off's 1.5 times allowance). The datapath registers (bank beat and hold registers, crossbar, FIFOs) and the inverters after the kit's QN-only flops account for most of it.
-- The top misses the placed-timing aim of about -45 ps in func_hi (-80.2 ps). Its worst paths run from the request queues, which the placer puts above the lane row, across the lanes to the tag and context SRAMs at the bank-row centre. Placing each queue under its lane gave -236 ps (runs/top_queue_placement.rst), so the fix is a register between queue head and pick, paid from the four spare cycles of the hit-latency budget.
+- Throughput is 127.7 pixels per cycle on random resident tiles, against 128. The lane's third input buffer (the plan's first fallback) raised it from 117, and a fourth-buffer trial reached 127.98 to 128.00 over three seeds, so it was not taken. The cause is bank-window collisions that delay a lane's next tile past its buffering.
+- The top's own logic synthesizes to about 37,200 cells against the plan's estimate of 16,000 (the specification's cell count of 32,000, with sign-off's 1.5 times allowance). The datapath registers (bank beat and hold registers, crossbar, FIFOs) and the inverters after the kit's QN-only flops account for most of it.
 - Clock tree, routing, GDS, hand-off views and every sign-off check beyond function and early constraints are not run yet.
 - The four-state reset check (`make xcheck`) passed on the RTL before the grant queue was widened, and now stops in Icarus on an array assignment in the grant unit. It is not part of CI.
 
