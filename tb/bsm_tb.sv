@@ -379,12 +379,17 @@ module bsm_tb;
       error($sformatf("req_ready of engine 0 still low %0d core cycles after the resets", limit));
   endtask
 
+  // The RTL's own assertions stay off until every domain has been in reset
+  // for several cycles, because a netlist from a random start holds random
+  // state and random reset copies for its first edges.
   task automatic power_on();
+    $assertoff;
     model::history_power_on();
     core_rst_n = 0;
     cfg_rst_n = 0;
     fab_rst_n = 0;
     #20;
+    $asserton;
     checks_on = 1;
     model::cfg_reset_begin($realtime);
     cfg_reset_open = 1;
