@@ -9,3 +9,8 @@ placement,bsm_lane,detailed placement,29.3,0,not run,0,not run,4687
 placement,bsm_top,detailed placement,-80.2,-1131,not run,0,not run,95811
 top_head_stage,bsm_top,detailed placement,-55.1,-3531,not run,not run,not run,not recorded
 top_head_stage,bsm_top,detailed placement,-31.1,-181,not run,not run,not run,95912
+flat_timing_estimate,bsm_top flat with 8 lanes,placement estimate (func_hi SS; hold at FF),-269.3,-838.7,-8.2,not run,not run,not recorded
+flat_timing_estimate,bsm_top flat with 8 lanes,placement estimate with lane 0 moved (func_lo SS),-523.8,-57225,18.6,not run,not run,not recorded
+final_floorplan_failure,bsm_top,floorplan check of placed database with lane 3 moved,not run,not run,not run,not run,not run,not run
+slvt_failure,bsm_top with 8 lanes,SLVT share of placed databases against 5%,not run,not run,not run,not run,not run,not run
+lane_pixel_skid,bsm_lane,detailed placement,117.1,0,not run,not run,not run,4642

@@ -1,9 +1,10 @@
 set failures 0
+source [file join [file dirname [info script]] limits.tcl]
 
 # Prints one figure with its verdict and counts a miss.
 proc report { name value pass {target ""} } {
   global failures
-  set verdict [expr {$pass ? "ok" : "FAIL"}]
+  set verdict [expr {$pass ? "PASS" : "FAIL"}]
   if { !$pass } {
     incr failures
   }
@@ -175,7 +176,7 @@ proc pin_x { bterm } {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Cell area without taps, and the area of blocks, in um2.
+# Cell area without taps and fill, and the area of blocks, in um2.
 proc areas { block } {
   set cells 0.0
   set taps 0.0
@@ -183,7 +184,9 @@ proc areas { block } {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if { [$master isBlock] } {
+    if { [$master getType] eq "CORE_SPACER" } {
+      continue
+    } elseif { [$master isBlock] } {
       set macros [expr {$macros + $area}]
     } elseif { [string match TAPCELL* [$master getName]] } {
       set taps [expr {$taps + $area}]
@@ -198,7 +201,9 @@ proc check_level { level } {
   global dbu
   set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]/$level
   set floorplan_path [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_2_floorplan.odb"}]
-  set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3_place.odb"}]
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+  set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/[dict get {place 3_place.odb final 6_final.odb} $stage]"}]
+  set targets [expr {[info exists ::env(TARGETS)] ? $::env(TARGETS) : "signoff/targets.toml"}]
   puts "$level: $placed_path"
 
   # UTILIZATION
@@ -214,12 +219,11 @@ proc check_level { level } {
     }
   }
   report "scan swap before sizing" "$scan_before scan flops" [expr {$scan_before > 0}] "> 0"
+  set target [expr {[project_target $targets $level start_utilization_pct] / 100.0}]
   if { $level == "bsm_lane" } {
     set start [expr {$cells / $core_area}]
-    set target 0.58
   } else {
     set start [expr {($cells + $taps + $macros) / $core_area}]
-    set target 0.52
   }
   report "start utilization" [format "%.1f%%" [expr {100 * $start}]] [expr {abs($start - $target) <= 0.01}] \
     [format "%.0f%% +- 1" [expr {100 * $target}]]
@@ -235,7 +239,7 @@ proc check_level { level } {
   } else {
     set placed [expr {($cells + $taps + $macros) / $core_area}]
   }
-  report "placed utilization" [format "%.1f%%" [expr {100 * $placed}]] [expr {$placed < $target + 0.10}] \
+  report "[dict get {place placed final final} $stage] utilization" [format "%.1f%%" [expr {100 * $placed}]] [expr {$placed < $target + 0.10}] \
     [format "< %.0f%%" [expr {100 * $target + 10}]]
   report "die" [format "%.3f x %.3f um" [um [$die dx]] [um [$die dy]]] 1
 
@@ -294,7 +298,9 @@ proc check_level { level } {
 
   # OUTLINE
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  report "outline ratio" [format "%.2f (long side north)" $ratio] [expr {$ratio >= 1.8 && $ratio <= 2.2}] "2 +- 0.2"
+  set ratio_target [project_target $targets $level outline_ratio]
+  report "outline ratio" [format "%.2f (long side north)" $ratio] [expr {abs($ratio - $ratio_target) <= 0.2}] \
+    "$ratio_target +- 0.2"
 
   # LANES
   set lanes {}
@@ -332,7 +338,9 @@ proc check_level { level } {
   foreach problem $problems {
     puts "  $problem"
   }
-  report "widest channel between lanes" [format "%.2f um" $widest_gap] [expr {$widest_gap <= 12.0}] "<= 12 um"
+  set channel_limit [project_target $targets $level lane_channel_um]
+  report "widest channel between lanes" [format "%.2f um" $widest_gap] [expr {$widest_gap <= $channel_limit}] \
+    "<= $channel_limit um"
   set from_north [um [expr {[$core yMax] - $lowest_top}]]
   report "lane row from north core edge" [format "%.2f um" $from_north] [expr {$from_north <= 6.0}] "<= 6 um"
 
