@@ -14,3 +14,6 @@ flat_timing_estimate,bsm_top flat with 8 lanes,placement estimate with lane 0 mo
 final_floorplan_failure,bsm_top,floorplan check of placed database with lane 3 moved,not run,not run,not run,not run,not run,not run
 slvt_failure,bsm_top with 8 lanes,SLVT share of placed databases against 5%,not run,not run,not run,not run,not run,not run
 lane_pixel_skid,bsm_lane,detailed placement,117.1,0,not run,not run,not run,4642
+scan_shift,bsm_lane,scan shift simulation of placed netlist,not run,not run,not run,not run,not run,not run
+scan_shift,bsm_top,scan shift simulation of placed netlist,not run,not run,not run,not run,not run,not run
+reset_xcheck,bsm_top,four-state reset check of elaborated RTL,not run,not run,not run,not run,not run,not run

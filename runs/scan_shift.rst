@@ -1,0 +1,86 @@
+Scan shift on the placed netlists
+=================================
+
+The scan chains of both levels were shifted in simulation on netlists written from the placed databases (``read_db 3_place.odb`` and ``write_verilog`` in OpenROAD).
+The top's netlist is the placement with the registered queue heads (commit 9b5bb32), the lane's the placement with the pixel port's skid register (commit 243748b).
+``scripts/scan_shift.sh`` traces every chain in the netlist first, from ``scan_in[k]`` through the SI pins, lockup latches and buffers, and for the top through the lane's own netlist, to ``scan_out[k]``.
+It then builds the netlist in Verilator with cell models that Yosys writes from the slow-corner Liberty, and shifts a flush of zeros, a marker and 512 pseudo-random bits through every chain at once, from a random start state.
+A chain passes when the marker arrives after as many cycles as the trace counted flops, the output is inverted when that count is odd (SDFHx1 has only QN), and the pattern comes out otherwise unchanged.
+
+The commands were:
+
+.. code-block:: text
+
+   LANE_NETLIST=build/dft/bsm_lane_new/3_place.v scripts/scan_shift.sh bsm_lane
+   LANE_NETLIST=build/dft/bsm_lane_new/3_place.v TOP_NETLIST=build/dft/bsm_top/3_place.v scripts/scan_shift.sh bsm_top
+
+Every chain passed on both levels:
+
+.. code-block:: text
+
+   TRACE chain 0 flops 4319 latches 2 inverters 0 inversion 1 blocks u_lane0.0:3798
+   TRACE chain 4 flops 4320 latches 1 inverters 0 inversion 0 blocks u_lane2.0:3798
+   TRACE scan flops 66530 on chains 66530 off chains 0 non-scan flops 50
+   SCAN chain 4 length 4320 expected 4320 inversion 0 expected 0 mismatches 0 unsettled 0 PASS
+   SCAN chains 16 cycles 11440 failed 0
+   SCAN PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+     - lockup latches
+     - result
+     - run time
+   * - bsm_lane
+     - 2
+     - 3,798 and 3,475
+     - 0
+     - 2 pass
+     - 31 s
+   * - bsm_top
+     - 16
+     - 521 or 522 top flops, then 3,798 (even chains) or 3,475 (odd chains) in the lane
+     - 27
+     - 16 pass
+     - 2 min 14 s
+
+Almost all of the time is the Verilator build (4 jobs). The top's build needs 3.3 GB, and its shift of 114 us runs in under a second.
+The previous placements (lane chains of 3,677 and 3,466 flops, top segments of 503 or 504 flops with 28 lockup latches) had passed in the same way.
+
+With ``SIMULATOR=icarus`` the script runs Icarus with the kit's own behavioural cell models instead, in four states and from an unknown start state.
+The previous lane passed that way too, in 2 min 50 s, so the Liberty-derived models and the kit's models agree on the chains.
+The top was not run in Icarus, which would take about ten times as long.
+
+The stitched lockup latches carry the same name as their output nets (``scan_lockup_<chain>_<n>``), which Verilator rejects.
+The script renames these instances in its simulation copy of the netlist and says so in its report.
+
+Failure on a broken lane
+------------------------
+
+``tests/cases/scan_shift_bad_lane.py`` copies the lane netlist with an inverter ahead of the 101st flop of chain 0, and with the SI of the 201st flop of chain 1 taken from its own QN.
+Both chains then failed, with exit code 1:
+
+.. code-block:: text
+
+   python3 tests/cases/scan_shift_bad_lane.py build/dft/bsm_lane_new/3_place.v build/dft/cases/scan_shift_bad_lane.v
+   LANE_NETLIST=build/dft/cases/scan_shift_bad_lane.v SCAN_OUT=build/dft/cases/scan_bsm_lane scripts/scan_shift.sh bsm_lane
+
+   TRACE chain 0 has an odd number of inverters besides its flops
+   TRACE chain 1 broken: after 200 flops, net _05551_ reaches no scan element
+   TRACE scan flops 7273 on chains 3798 off chains 3475 non-scan flops 0
+   SCAN chain 0 length 3798 expected 3798 inversion 1 expected 0 mismatches 0 unsettled 0 FAIL
+   SCAN chain 1 length 1 expected 0 inversion 0 expected 0 mismatches 2659 unsettled 506 FAIL
+   SCAN FAIL
+
+In Icarus, the same faults in the previous lane gave the same inversion fault on chain 0 and an unknown output throughout on chain 1 (``inversion x``).
+A missing netlist, a truncated netlist and a missing level argument each stopped the script with exit code 2.
+
+Not covered
+-----------
+
+Both simulators have zero delay, so they prove the connections, the shift enable and the clock gating in shift, but not shift timing or hold.
+Lockup latch placement against clock skew is left to static timing in the scan_shift mode.
+These netlists come from placement. The final netlists (``build/flow/<level>/6_final.v``) are the default inputs of ``make scan-shift`` and have not been run yet.
