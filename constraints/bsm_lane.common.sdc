@@ -87,6 +87,14 @@ set broadcast_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$lane_edge -max $broadcast_budget $broadcast_inputs
 set_input_delay {*}$lane_edge -min 0.0 $broadcast_inputs
 
+# SCAN ENABLE IN THE FLOW
+if {$constraint_mode eq "flow"} {
+  # The flow leaves scan_en free so that shift paths get hold repair. Every sign-off mode holds it, and it
+  # changes only between shift and capture, so its tree to all scan flops gets one more period and no hold padding.
+  set_max_delay -ignore_clock_latency [expr {$broadcast_budget + $period}] -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+
 set_input_delay {*}$lane_edge -max $pixel_budget [get_ports pix_ready]
 set_input_delay {*}$lane_edge -min [expr {-$skew}] [get_ports pix_ready]
 

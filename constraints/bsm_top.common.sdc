@@ -123,6 +123,11 @@ if {$functional} {
   set cfg_edge [at_mean_arrival cfg_clk_out]
   set control_budget [expr {0.55 * 2.0 * $core_period}]
   set control_inputs [get_ports -filter "direction == input" {s_axil_* clk_sel *_rst_n scan_in* scan_en scan_mode}]
+  if {$constraint_mode eq "flow"} {
+    # The flow leaves scan_mode free, so scan_clk reaches the test muxes as data. It gets the budget of the
+    # other west-edge pins and ends at no timed endpoint.
+    set control_inputs [concat $control_inputs [get_ports scan_clk]]
+  }
   set control_outputs [get_ports -filter "direction == output" {s_axil_* clk_sel_ack scan_out*}]
   set_input_delay {*}$cfg_edge -max $control_budget $control_inputs
   set_input_delay {*}$cfg_edge -min 0.0 $control_inputs
@@ -165,6 +170,14 @@ if {$constraint_mode eq "flow"} {
   # stopped and are held in every sign-off mode, so their fanout gets a bound and no hold padding.
   set_max_delay -ignore_clock_latency $async_bound -from [get_ports {scan_en scan_mode}]
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
+}
+
+# FORWARDED CLOCK PORTS IN THE FLOW
+if {$constraint_mode eq "flow"} {
+  # OpenSTA lists a port that only carries a forwarded clock as an unconstrained output. A zero delay against
+  # the master clock names the port's clock and times nothing, because the port is its own generated clock's source.
+  set_output_delay -clock core_clk 0.0 [get_ports core_clk_out]
+  set_output_delay -clock cfg_clk 0.0 [get_ports cfg_clk_out]
 }
 
 # FORWARDED CLOCK PORTS IN SHIFT
