@@ -100,15 +100,19 @@ Hit path
      - pixel output register, row 0 valid
 
 An uncontended hit loads the pixel output register at the edge that ends cycle 15, so the bench measures 16 cycles against the specification's limit of 18.
+A hit granted in an odd cycle waits one more cycle for the grant phase (below), so the bench measures 16 or 17.
 The head register at cycle 1 was added after placement, because the queues sit by their ports above the lane row and the pick, tag and context addresses sit at the bank-row centre.
-The three spare cycles are kept for wire registers that placement may call for, and such a register goes on every bank-to-lane path or none, so the grant schedule stays exact.
+The remaining spare cycle is kept for wire registers that placement may call for, and such a register goes on every bank-to-lane path or none, so the grant schedule stays exact.
 
 Throughput follows from the lane rate, provided the next tile reaches a lane before its buffered rows run out.
 Each lane delivers one tile per 16 cycles and takes eight beats per tile, so each lane loads half a bus and the eight buses run at 50% on average.
 Striping each tile over four banks keeps a tile's bank holding to two cycles, and folding channel and tile_y into the bank bits spreads engines that work on the same tile position of different channels.
 The lane has three tile input buffers, so beat 0 of a tile may arrive up to 27 cycles after the credit that the lane returns, and the lane still delivers one row per cycle.
 With two buffers the slack was 11 cycles, and the workload gave 117 pixels per cycle.
-With three it gives 127.43 on random resident tiles and 128.00 on one position over eight channels, because a lane's next tile sometimes waits longer than 27 cycles for its bank windows.
+With three it gave 127.2 to 127.7 on random resident tiles over six seeds, and 128.00 on one position over eight channels.
+Nearly every stall was a tile waiting for a bank window, and 58% of those cycles were blocked only by a tile granted one cycle out of phase, because a tile holds each bank bus for two cycles and mixed parities leave one-cycle holes.
+The grant therefore schedules every bank load on one cycle parity. A grant made in the other parity starts one cycle later, a returned credit is offered in the cycle it arrives, and the round-robin pointer jumps to a lane whose head has waited eight cycles.
+The workload then gives 128.00 on seeds 1, 2 and 5, and 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, with 6 stall episodes in six seeds where there were 163.
 
 Clocks and modes
 ----------------

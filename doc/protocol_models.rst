@@ -162,3 +162,4 @@ What the models leave out
 * Core, cfg and fab resets, the fab-side reissue of reads and the lane's own pipeline are not modelled.
 * Round-robin pick and the victim pointer are replaced by a free choice each cycle, which covers them.
 * The head register in front of the pick is not modelled. It delays every head by one cycle and holds no head in the cycle after a pop, so the pick sees the same sequence of heads one cycle later. An assertion in the lookup pipeline compares each held head with its queue's head in every bench run.
+* The grant's phase alignment is not modelled. A grant in the late phase has its own delay line, and its read-end event comes one cycle after the slot is released, so waiters are woken later than the release and never earlier. An assertion in the grant checks that the two lines never end a read in the same cycle.

@@ -17,3 +17,4 @@ lane_pixel_skid,bsm_lane,detailed placement,117.1,0,not run,not run,not run,4642
 scan_shift,bsm_lane,scan shift simulation of placed netlist,not run,not run,not run,not run,not run,not run
 scan_shift,bsm_top,scan shift simulation of placed netlist,not run,not run,not run,not run,not run,not run
 reset_xcheck,bsm_top,four-state reset check of elaborated RTL,not run,not run,not run,not run,not run,not run
+grant_phase,bsm_top,bench workload (seeds 1 to 6),not run,not run,not run,not run,not run,not recorded

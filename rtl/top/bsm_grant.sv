@@ -62,22 +62,29 @@ module bsm_grant (
   logic [1:0] grant_way;
   logic [7:0] grant_mask;         // lanes above the last grant
   logic [7:0] grant_masked;
+  logic [7:0] waited;             // head waiting for eight cycles or more
+  logic [7:0] waited_masked;
+  logic [7:0] waited_first;
   logic [7:0] grant_request;
 
   // SCHEDULE
   // reserved[b][k]: bank b loads its request register k edges from now.
-  logic [6:0] reserved [0:7];
-  logic [6:0] reserved_next [0:7];
-  logic [6:0] lane_reservation [0:7][0:7];    // lane, bank
+  logic       late;                           // grant of this cycle starts one cycle late
+  logic [7:0] reserved [0:7];
+  logic [7:0] reserved_next [0:7];
+  logic [7:0] lane_reservation [0:7][0:7];    // lane, bank
   logic [7:0] reserved_now;
   logic [7:0] conflict [0:3];                 // word, first bank of the tile
   logic [7:0] start_ok;
 
   logic [7:0] tap_valid;
-  logic [7:0] tap_zero;
-  logic [2:0] tap_lane [0:7];
-  logic [6:0] tap_set  [0:7];
-  logic [1:0] tap_way  [0:7];
+  logic [8:0] late_tap_valid;
+  logic [8:0] tap_zero;
+  logic [2:0] tap_lane [0:8];
+  logic [6:0] tap_set  [0:8];
+  logic [1:0] tap_way  [0:8];
+  logic       late_done_valid;
+  logic [6:0] late_done_set;
 
   // LANES
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -92,6 +99,7 @@ module bsm_grant (
     logic       credit_q;
     logic       idle_q;
     logic       active_q;
+    logic [3:0] head_age;
     logic       push;
     logic       pop;
 
@@ -134,7 +142,9 @@ module bsm_grant (
     end
 
     // CREDITS AND BEAT SPACING
-    // A tile holds its lane's input for eight cycles, a zero command for one.
+    // A tile holds its lane's input for eight cycles. A zero command blocks the
+    // lane for two, because a late grant in the next cycle would reach the
+    // lane in the same cycle as the command.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits    <= 2'd3;
@@ -142,15 +152,20 @@ module bsm_grant (
         credit_q   <= 1'b0;
         idle_q     <= 1'b1;
         active_q   <= 1'b0;
+        head_age   <= '0;
       end else begin
         credits  <= credits - {1'b0, push} + {1'b0, credit_q};
         credit_q <= lane_credit[lane];
         idle_q   <= lane_idle[lane];
         active_q <= (credits != 2'd3) | ~idle_q;
-        if (pop && !zero_q[0])
-          wait_count <= 3'd7;
+        if (pop)
+          wait_count <= zero_q[0] ? 3'd1 : 3'd7;
         else if (wait_count != 3'd0)
           wait_count <= wait_count - 3'd1;
+        if (pop || !valid_q[0])
+          head_age <= '0;
+        else if (!head_age[3])
+          head_age <= head_age + 4'd1;
       end
     end
 
@@ -166,31 +181,49 @@ module bsm_grant (
     assign lane_push[lane]        = push;
     assign lane_pop[lane]         = pop;
     assign lane_free[lane]        = (wait_count == 3'd0);
-    assign credit_available[lane] = (credits != 2'd0);
+    assign waited[lane]           = head_age[3];
     assign lane_active[lane]      = active_q;
+
+    // A returned credit is offered to the lookup one cycle before it is
+    // counted. Only this lane's engine takes its credits, one lookup at a
+    // time, so the count cannot run below zero.
+    assign credit_available[lane] = (credits != 2'd0) | credit_q;
 
     // Each lane's reservation is formed from its head alone, in parallel with
     // the choice, and the granted one is merged in.
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-      for (genvar step = 0; step < 7; step++) begin : g_step
-        if (step % 2 == 0) begin : g_word
-          assign lane_reservation[lane][bank][step] = ~zero_q[0] & (3'(set_q[0][2:0] + 3'(step / 2)) == 3'(bank));
-        end else begin : g_between
-          assign lane_reservation[lane][bank][step] = 1'b0;
+      for (genvar step = 0; step < 8; step++) begin : g_step
+        if (step % 2 == 0) begin : g_on_time
+          assign lane_reservation[lane][bank][step] = ~late & ~zero_q[0] & (3'(set_q[0][2:0] + 3'(step / 2)) == 3'(bank));
+        end else begin : g_late
+          assign lane_reservation[lane][bank][step] = late & ~zero_q[0] & (3'(set_q[0][2:0] + 3'(step / 2)) == 3'(bank));
         end
       end
     end
   end
 
+  // GRANT PHASE
+  // A grant in every second cycle starts one cycle late, so every bank load
+  // falls on the same cycle parity. Tiles then fill the bank buses in whole
+  // two-cycle slots and no window is lost between tiles that are one cycle
+  // apart. The late start adds one cycle to the hit latency in those cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      late <= 1'b0;
+    else
+      late <= ~late;
+  end
+
   // BANK WINDOWS
   // Word j of a tile granted now loads its bank request register at edge
-  // 1 + 2j, and keeps its bus for two cycles, so a load one edge earlier or
-  // later in the same bank is a conflict.
+  // 1 + 2j, or 2 + 2j when late. Loads of other tiles lie on the same parity,
+  // so only the exact edge can clash, and each pair of steps holds the one
+  // that matches this cycle's phase.
   for (genvar bank = 0; bank < 8; bank++) begin : g_window
-    assign conflict[0][bank] = |reserved[bank][2:0];
-    assign conflict[1][bank] = |reserved[bank][4:2];
-    assign conflict[2][bank] = |reserved[bank][6:4];
-    assign conflict[3][bank] = reserved[bank][6];
+    assign conflict[0][bank] = |reserved[bank][2:1];
+    assign conflict[1][bank] = |reserved[bank][4:3];
+    assign conflict[2][bank] = |reserved[bank][6:5];
+    assign conflict[3][bank] = reserved[bank][7];
   end
 
   for (genvar start = 0; start < 8; start++) begin : g_start
@@ -229,9 +262,19 @@ module bsm_grant (
     end
   end
 
+  // The round-robin pointer moves to a lane whose head has waited eight
+  // cycles, so that a lane close to running dry is served at its next chance.
+  // The wait is taken from registers only, to keep it off the grant path.
+  always_comb begin
+    waited_masked = waited & grant_mask;
+    waited_first  = (|waited_masked) ? (waited_masked & (~waited_masked + 8'd1)) : (waited & (~waited + 8'd1));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_mask <= '1;
+    end else if (|waited) begin
+      grant_mask <= ~(waited_first - 8'd1);
     end else if (grant_valid) begin
       grant_mask <= ~(grant_onehot | (grant_onehot - 8'd1));
     end
@@ -240,9 +283,9 @@ module bsm_grant (
   // RESERVATIONS
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      reserved_next[bank] = {1'b0, reserved[bank][6:1]};
+      reserved_next[bank] = {1'b0, reserved[bank][7:1]};
       for (int lane = 0; lane < 8; lane++) begin
-        reserved_next[bank] = reserved_next[bank] | ({7{grant_onehot[lane]}} & lane_reservation[lane][bank]);
+        reserved_next[bank] = reserved_next[bank] | ({8{grant_onehot[lane]}} & lane_reservation[lane][bank]);
       end
       reserved_now[bank] = reserved[bank][0];
     end
@@ -259,21 +302,25 @@ module bsm_grant (
 
   // GRANT DELAY LINE
   // Tap 2j drives the bank request for word j, tap 3 the zero command, and
-  // tap 7 holds a slot until its last word has been read.
+  // tap 7 holds a slot until its last word has been read. Late grants use
+  // the same taps one step further on, with valid bits of their own, because
+  // a late grant and the next cycle's grant share their bank cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tap_valid <= '0;
+      tap_valid      <= '0;
+      late_tap_valid <= '0;
     end else begin
-      tap_valid <= {tap_valid[6:0], grant_valid};
+      tap_valid      <= {tap_valid[6:0], grant_valid & ~late};
+      late_tap_valid <= {late_tap_valid[7:0], grant_valid & late};
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_zero <= {tap_zero[6:0], grant_zero};
+    tap_zero <= {tap_zero[7:0], grant_zero};
     tap_lane[0] <= grant_lane;
     tap_set[0]  <= grant_set;
     tap_way[0]  <= grant_way;
-    for (int tap = 1; tap < 8; tap++) begin
+    for (int tap = 1; tap < 9; tap++) begin
       tap_lane[tap] <= tap_lane[tap - 1];
       tap_set[tap]  <= tap_set[tap - 1];
       tap_way[tap]  <= tap_way[tap - 1];
@@ -283,12 +330,15 @@ module bsm_grant (
   // BANK COMMANDS
   for (genvar bank = 0; bank < 8; bank++) begin : g_command
     logic [3:0] word_select;
+    logic [3:0] late_select;
     logic [7:0] address;
     logic [2:0] lane;
 
     for (genvar word = 0; word < 4; word++) begin : g_word
       assign word_select[word] = tap_valid[2 * word] & ~tap_zero[2 * word]
                                & (3'(tap_set[2 * word][2:0] + 3'(word)) == 3'(bank));
+      assign late_select[word] = late_tap_valid[2 * word + 1] & ~tap_zero[2 * word + 1]
+                               & (3'(tap_set[2 * word + 1][2:0] + 3'(word)) == 3'(bank));
     end
 
     always_comb begin
@@ -296,21 +346,26 @@ module bsm_grant (
       lane    = '0;
       for (int word = 0; word < 4; word++) begin
         if (word_select[word]) begin
-          address = {tap_set[2 * word][6:3], tap_way[2 * word], 2'(word)};
-          lane    = tap_lane[2 * word];
+          address = address | {tap_set[2 * word][6:3], tap_way[2 * word], 2'(word)};
+          lane    = lane | tap_lane[2 * word];
+        end
+        if (late_select[word]) begin
+          address = address | {tap_set[2 * word + 1][6:3], tap_way[2 * word + 1], 2'(word)};
+          lane    = lane | tap_lane[2 * word + 1];
         end
       end
     end
 
-    assign bank_read_valid[bank]   = |word_select;
+    assign bank_read_valid[bank]   = |{word_select, late_select};
     assign bank_read_address[bank] = address;
     assign bank_read_lane[bank]    = lane;
-    assign bank_read_last[bank]    = word_select[3];
+    assign bank_read_last[bank]    = word_select[3] | late_select[3];
   end
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      zero_command[lane] = tap_valid[3] & tap_zero[3] & (tap_lane[3] == 3'(lane));
+      zero_command[lane] = (tap_valid[3] & tap_zero[3] & (tap_lane[3] == 3'(lane)))
+                         | (late_tap_valid[4] & tap_zero[4] & (tap_lane[4] == 3'(lane)));
     end
   end
 
@@ -323,16 +378,22 @@ module bsm_grant (
   end
 
   // READ DONE
+  // A late grant's end is reported one cycle after its slot is released, so
+  // that it never meets the end of the grant that shares its bank cycles. A
+  // parked lookup only needs the event after the release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      late_done_valid <= 1'b0;
       read_done_valid <= 1'b0;
     end else begin
-      read_done_valid <= tap_valid[7] & ~tap_zero[7];
+      late_done_valid <= late_tap_valid[8] & ~tap_zero[8];
+      read_done_valid <= (tap_valid[7] & ~tap_zero[7]) | late_done_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_done_set <= tap_set[7];
+    late_done_set <= tap_set[8];
+    read_done_set <= late_done_valid ? late_done_set : tap_set[7];
   end
 
   // PINNED WAYS
@@ -347,6 +408,10 @@ module bsm_grant (
     end
     for (int tap = 0; tap < 8; tap++) begin
       if (tap_valid[tap] && !tap_zero[tap] && tap_set[tap] == set)
+        pins[tap_way[tap]] = 1'b1;
+    end
+    for (int tap = 0; tap < 9; tap++) begin
+      if (late_tap_valid[tap] && !tap_zero[tap] && tap_set[tap] == set)
         pins[tap_way[tap]] = 1'b1;
     end
     return pins;
@@ -371,6 +436,8 @@ module bsm_grant (
         else $error("bank schedule and read delay line disagree");
       assert ((lane_push & lane_full & ~lane_pop) == 8'd0)
         else $error("grant queue overflow");
+      assert (!(late_done_valid && tap_valid[7] && !tap_zero[7]))
+        else $error("two read ends in one cycle");
     end
   end
 

@@ -18,8 +18,8 @@ The figures below come from the commit that last changed this file, and each nam
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all lanes | at least 128 pixels per cycle | 127.7 (miss, listed in signoff/pending) | bench `test=workload` |
-| hit latency | at most 18 core cycles | 16 | bench `test=latency` |
+| throughput, all lanes | at least 128 pixels per cycle | 128.00 on the bench's seed; 127.93 to 128.00 over seeds 1 to 6 (listed in signoff/pending) | bench `test=workload`, runs/grant_phase.rst |
+| hit latency | at most 18 core cycles | 17 | bench `test=latency` |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` (mutants) |
 | func_hi setup at SS | no negative slack | at placement with ideal clocks: lane +29.3 ps (runs/placement.rst), top -31.1 ps (within the placement aim of about -45 ps) | runs/top_head_stage.rst |
 | func_lo setup at SS | no negative slack | at placement: lane +282.6 ps, top +42.7 ps | runs/placement.rst, runs/top_head_stage.rst |
@@ -37,10 +37,9 @@ The figures below come from the commit that last changed this file, and each nam
 
 Open items:
 
-- Throughput is 127.7 pixels per cycle on random resident tiles, against 128. The lane's third input buffer (the plan's first fallback) raised it from 117, and a fourth-buffer trial reached 127.98 to 128.00 over three seeds, so it was not taken. The cause is bank-window collisions that delay a lane's next tile past its buffering.
+- Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst). The remaining stalls are tiles that wait 15 to 22 cycles for a bank window.
 - The top's own logic synthesizes to about 37,200 cells against the plan's estimate of 16,000 (the specification's cell count of 32,000, with sign-off's 1.5 times allowance). The datapath registers (bank beat and hold registers, crossbar, FIFOs) and the inverters after the kit's QN-only flops account for most of it.
 - Clock tree, routing, GDS, hand-off views and every sign-off check beyond function and early constraints are not run yet.
-- The four-state reset check (`make xcheck`) passed on the RTL before the grant queue was widened, and now stops in Icarus on an array assignment in the grant unit. It is not part of CI.
 
 ## Tools
 
