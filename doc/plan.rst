@@ -185,7 +185,7 @@ Floorplan
 ---------
 
 The first cut was sized from 0.14 um2 per instance after the scan-flop swap.
-It was redone from the first synthesis, which gave these figures.
+It was redone from the first synthesis, which gave these figures. The outlines at RTL freeze are given at the end of this plan.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +304,29 @@ Flops are mapped to DFFHQNx1 and swapped for SDFHx1 by a database script, then s
 Each lane has chains scan_in[1:0] to scan_out[1:0].
 The top has 16 chains, and chain k runs through a segment of top flops and then lane k/2's chain k mod 2.
 A lockup latch sits wherever a chain crosses between clock roots.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 377542e.
+The last changes before it came from placement and the bench: the head register in the lookup pipeline and the core-clock copy of the context valid bits (the top's placed timing), the skid register in the lane's pixel port (the lane's hold budget on pix_ready), and the grant's phase alignment (throughput).
+From here on an RTL change needs a reason from a report, a review finding or a failing test, and CI also runs coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - die outline
+     - die area
+   * - bsm_lane
+     - 26,016
+     - 60.912 x 137.700 um
+     - 8,387.6 um2
+   * - bsm_top
+     - 37,881 (own logic, with eight lanes and ten SRAMs as macros)
+     - 614.304 x 311.040 um (1.98 to 1, long side north)
+     - 191,073.1 um2
+
+The top's outline follows from 52% utilization of its own cells after the scan swap (5,984 um2), the taps, the ten SRAMs and the eight lane outlines (90,167 um2 together).
+The lane's follows from 58% of its cells after the swap (4,641 um2).

@@ -1,7 +1,7 @@
 PROJECT_DIR := $(abspath ..)
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD_DIR   ?= $(PROJECT_DIR)/build/flow
-THREADS     ?= 4
+THREADS     ?= 8
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 
@@ -16,8 +16,12 @@ SDC_bsm_lane ?= $(PROJECT_DIR)/constraints/bsm_lane.flow.sdc
 SDC_bsm_top  ?= $(PROJECT_DIR)/constraints/bsm_top.flow.sdc
 MODE_SDC_DIR ?= $(PROJECT_DIR)/constraints
 
+
 LANE := $(BUILD_DIR)/bsm_lane
 TOP  := $(BUILD_DIR)/bsm_top
+LANE_VIEWS := $(LANE)/bsm_lane.lef $(LANE)/bsm_lane_slow.lib $(LANE)/bsm_lane_fast.lib $(LANE)/bsm_lane_typical.lib \
+	$(LANE)/bsm_lane_clock_slow.txt
+MODES := func_hi func_lo scan_shift
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk \
@@ -31,97 +35,164 @@ stage = cd $(PROJECT_DIR) && $(3) LEVEL=$(1) SDC_FILE=$(SDC_$(1)) \
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	-log $(BUILD_DIR)/$(1)/$(2)$(4).log $(CURDIR)/scripts/$(2).tcl
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views lane-timing lane-picture lane-congestion \
-	top-synth top-floorplan top-gpl top-place top-timing top-picture top-congestion pictures clean
+# STAMPS
+# A stage reruns when the content of its inputs changes, whatever their dates.
+# Its stamp holds the thread count and a checksum of each input, and is
+# written again only when that list differs, so the stage's result stays
+# newer than its stamp until then.
+FORCE:
+
+# A missing stamp must rebuild its stage, even one made by a pattern rule.
+.NOTINTERMEDIATE:
+
+stamp = mkdir -p $(@D) && \
+	{ echo "threads $(THREADS)"; sha256sum $(filter-out FORCE,$^) | \
+	  sed -e 's|$(BUILD_DIR)/|build/|' -e 's|$(PROJECT_DIR)/||'; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-views \
+	lane-placed-views lane-timing lane-final-timing lane-picture lane-routed-picture lane-congestion \
+	top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-gds \
+	top-timing top-final-timing top-picture top-routed-picture top-congestion pictures clean
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_3_pdn.odb
 lane-gpl: $(LANE)/3_1_gpl.odb
 lane-place: $(LANE)/3_place.odb
-lane-views: $(LANE)/bsm_lane.lef $(LANE)/bsm_lane_slow.lib $(LANE)/bsm_lane_fast.lib $(LANE)/bsm_lane_typical.lib
+lane-cts: $(LANE)/4_cts.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_3_hold.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
+lane-views: $(LANE_VIEWS)
+lane-placed-views: $(foreach view,bsm_lane.lef bsm_lane_slow.lib bsm_lane_fast.lib bsm_lane_typical.lib,$(LANE)/placed_views/$(view))
 lane-timing: $(LANE)/3_place.func_hi.timing.txt $(LANE)/3_place.func_lo.timing.txt
+lane-final-timing: $(foreach mode,$(MODES),$(LANE)/6_final.$(mode).slow.timing.txt $(LANE)/6_final.$(mode).fast.timing.txt)
 lane-picture: $(PROJECT_DIR)/doc/images/bsm_lane_placed.png
+lane-routed-picture: $(PROJECT_DIR)/doc/images/bsm_lane_routed.png
 lane-congestion: $(LANE)/congestion.log
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-gpl: $(TOP)/3_1_gpl.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_3_hold.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 top-timing: $(TOP)/3_place.func_hi.timing.txt $(TOP)/3_place.func_lo.timing.txt
+top-final-timing: $(foreach mode,$(MODES),$(TOP)/6_final.$(mode).slow.timing.txt $(TOP)/6_final.$(mode).fast.timing.txt)
 top-picture: $(PROJECT_DIR)/doc/images/bsm_top_placed.png
+top-routed-picture: $(PROJECT_DIR)/doc/images/bsm_top_routed.png
 top-congestion: $(TOP)/congestion.log
 
 pictures: lane-picture top-picture
 
 # SYNTHESIS
-$(LANE)/1_synth.v: bsm_lane/config.mk $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv) \
-		$(PROJECT_DIR)/rtl/lib/bsm_clock_gate.sv $(SDC_bsm_lane)
-	mkdir -p $(LANE)
+$(LANE)/1_synth.inputs: bsm_lane/config.mk $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv) \
+		$(PROJECT_DIR)/rtl/lib/bsm_clock_gate.sv $(SDC_bsm_lane) FORCE
+	$(stamp)
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.inputs
 	$(call orfs,bsm_lane)
 	cp $(LANE)/orfs/results/asap7/bsm_lane/base/1_2_yosys.v $@
+
+$(TOP)/1_synth.inputs: bsm_top/config.mk $(wildcard $(PROJECT_DIR)/rtl/*/*.sv) $(SDC_bsm_top) FORCE
+	$(stamp)
 
 # The top sees the lane as a black box. Yosys writes the lane's default
 # parameter onto each instance, which the OpenROAD netlist reader rejects. The
 # lane is instantiated without an override, so the value is dropped.
-$(TOP)/1_synth.v: bsm_top/config.mk $(wildcard $(PROJECT_DIR)/rtl/*/*.sv) $(SDC_bsm_top)
-	mkdir -p $(TOP)
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	$(call orfs,bsm_top)
 	perl -0pe 's/bsm_lane\s*#\(\s*\.STAGE_ROWS\([^()]*\)\s*\)/bsm_lane/g' \
 		$(TOP)/orfs/results/asap7/bsm_top/base/1_2_yosys.v > $@
 
 # STAGES
-# Both levels run the same stages, except for floorplan and grid. The top
-# needs the lane's abstract and timing views.
-$(TOP)/2_1_scan.odb: $(LANE)/bsm_lane.lef
-$(TOP)/2_2_floorplan.odb $(TOP)/3_1_gpl.odb $(TOP)/3_2_scan.odb $(TOP)/3_3_resize.odb $(TOP)/3_place.odb: $(LANE)/bsm_lane_slow.lib
+# Every stage reads common.tcl and the level's constraints. The top's stages
+# also read the routed lane's abstract and timing views.
+# stage_rule: level, result, script, inputs, settings, log suffix
+define stage_rule
+$(BUILD_DIR)/$(1)/$(basename $(2)).inputs: $(4) scripts/$(3).tcl scripts/common.tcl \
+		$(wildcard $(PROJECT_DIR)/constraints/$(1).*.sdc) $(if $(filter bsm_top,$(1)),$(LANE_VIEWS)) FORCE
+	$$(stamp)
 
+$(BUILD_DIR)/$(1)/$(2): $(BUILD_DIR)/$(1)/$(basename $(2)).inputs
+	$$(call stage,$(1),$(3),$(5),$(6))
+
+endef
+
+# CORNERS="slow fast" loads both corners, so that hold is repaired at each.
 define level_stages
-$(BUILD_DIR)/$(1)/2_1_scan.odb: $(BUILD_DIR)/$(1)/1_synth.v scripts/scan_swap.tcl scripts/common.tcl
-	$$(call stage,$(1),scan_swap)
+$(call stage_rule,$(1),2_1_scan.odb,scan_swap,$(BUILD_DIR)/$(1)/1_synth.v)
+$(call stage_rule,$(1),2_2_floorplan.odb,$(2)_floorplan,$(BUILD_DIR)/$(1)/2_1_scan.odb)
+$(call stage_rule,$(1),2_3_pdn.odb,$(2)_pdn,$(BUILD_DIR)/$(1)/2_2_floorplan.odb)
+$(call stage_rule,$(1),3_1_gpl.odb,global_place,$(BUILD_DIR)/$(1)/2_3_pdn.odb)
+$(call stage_rule,$(1),3_2_scan.odb,scan_stitch,$(BUILD_DIR)/$(1)/3_1_gpl.odb)
+$(call stage_rule,$(1),3_3_resize.odb,resize,$(BUILD_DIR)/$(1)/3_2_scan.odb)
+$(call stage_rule,$(1),3_place.odb,detail_place,$(BUILD_DIR)/$(1)/3_3_resize.odb)
+$(call stage_rule,$(1),4_cts.odb,cts,$(BUILD_DIR)/$(1)/3_place.odb,CORNERS="slow fast")
+$(call stage_rule,$(1),5_1_grt.odb,global_route,$(BUILD_DIR)/$(1)/4_cts.odb,CORNERS="slow fast")
+$(call stage_rule,$(1),5_2_route.odb,detail_route,$(BUILD_DIR)/$(1)/5_1_grt.odb)
+$(call stage_rule,$(1),5_3_hold.odb,hold_repair,$(BUILD_DIR)/$(1)/5_2_route.odb,CORNERS="slow fast")
+$(call stage_rule,$(1),6_final.odb,final,$(BUILD_DIR)/$(1)/5_3_hold.odb)
 
-$(BUILD_DIR)/$(1)/2_2_floorplan.odb: $(BUILD_DIR)/$(1)/2_1_scan.odb scripts/$(2)_floorplan.tcl
-	$$(call stage,$(1),$(2)_floorplan)
+$(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef: $(BUILD_DIR)/$(1)/6_final.odb
 
-$(BUILD_DIR)/$(1)/2_3_pdn.odb: $(BUILD_DIR)/$(1)/2_2_floorplan.odb scripts/$(2)_pdn.tcl
-	$$(call stage,$(1),$(2)_pdn)
+$(BUILD_DIR)/$(1)/6_final.gds.inputs: $(BUILD_DIR)/$(1)/6_final.def scripts/stream.py \
+		$(if $(filter bsm_top,$(1)),$(LANE)/bsm_lane.lef $(LANE)/6_final.gds) FORCE
+	$$(stamp)
 
-$(BUILD_DIR)/$(1)/3_1_gpl.odb: $(BUILD_DIR)/$(1)/2_3_pdn.odb scripts/global_place.tcl
-	$$(call stage,$(1),global_place)
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.inputs
+	cd $(PROJECT_DIR) && LEVEL=$(1) $(KLAYOUT) -zz -r $(CURDIR)/scripts/stream.py > $(BUILD_DIR)/$(1)/stream.log 2>&1 \
+		|| { tail $(BUILD_DIR)/$(1)/stream.log; exit 1; }
 
-$(BUILD_DIR)/$(1)/3_2_scan.odb: $(BUILD_DIR)/$(1)/3_1_gpl.odb scripts/scan_stitch.tcl
-	$$(call stage,$(1),scan_stitch)
-
-$(BUILD_DIR)/$(1)/3_3_resize.odb: $(BUILD_DIR)/$(1)/3_2_scan.odb scripts/resize.tcl
-	$$(call stage,$(1),resize)
-
-$(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/3_3_resize.odb scripts/detail_place.tcl
-	$$(call stage,$(1),detail_place)
-
-$(BUILD_DIR)/$(1)/3_place.%.timing.txt: $(BUILD_DIR)/$(1)/3_place.odb scripts/timing.tcl
-	$$(call stage,$(1),timing,MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.$$*)
-
-$(BUILD_DIR)/$(1)/congestion.log: $(BUILD_DIR)/$(1)/3_place.odb scripts/congestion.tcl
-	$$(call stage,$(1),congestion)
+$(call stage_rule,$(1),3_place.%.timing.txt,timing,$(BUILD_DIR)/$(1)/3_place.odb,MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.$$*)
+$(call stage_rule,$(1),6_final.%.slow.timing.txt,timing,$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef,STAGE=6_final VIEW_CORNER=slow MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.6_final.$$*.slow)
+$(call stage_rule,$(1),6_final.%.fast.timing.txt,timing,$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef,STAGE=6_final VIEW_CORNER=fast MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.6_final.$$*.fast)
+$(call stage_rule,$(1),congestion.log,congestion,$(BUILD_DIR)/$(1)/3_place.odb)
 
 $(PROJECT_DIR)/doc/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/3_place.odb scripts/picture.tcl scripts/picture.py
-	$$(call stage,$(1),picture)
-	LEVEL=$(1) $(KLAYOUT) -zz -r scripts/picture.py
+	$$(call stage,$(1),picture,STAGE=3_place)
+	LEVEL=$(1) STAGE=3_place $(KLAYOUT) -zz -r scripts/picture.py
+
+$(PROJECT_DIR)/doc/images/$(1)_routed.png: $(BUILD_DIR)/$(1)/6_final.gds scripts/picture.py
+	LEVEL=$(1) STAGE=6_final $(KLAYOUT) -zz -r scripts/picture.py
 endef
 
 $(eval $(call level_stages,bsm_lane,lane))
 $(eval $(call level_stages,bsm_top,top))
 
 # LANE VIEWS
-# One session per corner, because a view written with several corners loaded
-# takes the slow clock-to-output.
-$(LANE)/bsm_lane.lef $(LANE)/bsm_lane_slow.lib &: $(LANE)/3_place.odb scripts/lane_views.tcl
+# From the routed lane, one session per corner, because a view written with
+# several corners loaded takes the slow clock-to-output. The slow session also
+# writes the lane's mean clock arrival, which the top's tree is balanced to.
+$(LANE)/bsm_lane_views.inputs: $(LANE)/6_final.odb $(LANE)/6_final.spef scripts/lane_views.tcl scripts/common.tcl \
+		$(wildcard $(PROJECT_DIR)/constraints/bsm_lane.*.sdc) FORCE
+	$(stamp)
+
+$(LANE)/bsm_lane.lef $(LANE)/bsm_lane_slow.lib $(LANE)/bsm_lane_clock_slow.txt &: $(LANE)/bsm_lane_views.inputs
 	$(call stage,bsm_lane,lane_views,VIEW_CORNER=slow,.slow)
 
-$(LANE)/bsm_lane_fast.lib: $(LANE)/3_place.odb scripts/lane_views.tcl
+$(LANE)/bsm_lane_fast.lib: $(LANE)/bsm_lane_views.inputs
 	$(call stage,bsm_lane,lane_views,VIEW_CORNER=fast,.fast)
 
-$(LANE)/bsm_lane_typical.lib: $(LANE)/3_place.odb scripts/lane_views.tcl
+$(LANE)/bsm_lane_typical.lib: $(LANE)/bsm_lane_views.inputs
 	$(call stage,bsm_lane,lane_views,VIEW_CORNER=typical,.typical)
+
+# PLACED LANE VIEWS
+# Ideal clocks and placement parasitics, for checks that must not wait for the
+# lane's routing. The top's own stages never read these.
+$(LANE)/placed_views.inputs: $(LANE)/3_place.odb scripts/lane_views.tcl scripts/common.tcl \
+		$(wildcard $(PROJECT_DIR)/constraints/bsm_lane.*.sdc) FORCE
+	$(stamp)
+
+$(LANE)/placed_views/bsm_lane.lef $(LANE)/placed_views/bsm_lane_slow.lib &: $(LANE)/placed_views.inputs
+	$(call stage,bsm_lane,lane_views,STAGE=3_place VIEW_CORNER=slow,.placed.slow)
+
+$(LANE)/placed_views/bsm_lane_%.lib: $(LANE)/placed_views.inputs
+	$(call stage,bsm_lane,lane_views,STAGE=3_place VIEW_CORNER=$*,.placed.$*)
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -18,3 +18,6 @@ scan_shift,bsm_lane,scan shift simulation of placed netlist,not run,not run,not 
 scan_shift,bsm_top,scan shift simulation of placed netlist,not run,not run,not run,not run,not run,not run
 reset_xcheck,bsm_top,four-state reset check of elaborated RTL,not run,not run,not run,not run,not run,not run
 grant_phase,bsm_top,bench workload (seeds 1 to 6),not run,not run,not run,not run,not run,not recorded
+lane_clock_tree,bsm_lane,global route,-203,-8321,-38,0,not run,5683
+lane_clock_tree,bsm_lane,global route,-10.2,-12,-51.0,0,not run,5446
+lane_clock_tree,bsm_lane,global route,1.5,0,-4.2,0,not run,5407

@@ -2,6 +2,10 @@ include = "signoff/bsm_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# CI's early run reads the views of the placed lane (-D lane_views=...).
+[vars]
+lane_views = "build/flow/bsm_lane"
+
 [files]
 synth = "build/flow/bsm_top/1_synth.v"
 odb = "build/flow/bsm_top/6_final.odb"
@@ -31,9 +35,9 @@ model = ["model/sram/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "bsm_lane"
-lef = "build/flow/bsm_lane/bsm_lane.lef"
+lef = "$lane_views/bsm_lane.lef"
 gds = "build/flow/bsm_lane/6_final.gds"
-lib = { slow = "build/flow/bsm_lane/bsm_lane_slow.lib", fast = "build/flow/bsm_lane/bsm_lane_fast.lib", typical = "build/flow/bsm_lane/bsm_lane_typical.lib" }
+lib = { slow = "$lane_views/bsm_lane_slow.lib", fast = "$lane_views/bsm_lane_fast.lib", typical = "$lane_views/bsm_lane_typical.lib" }
 
 # SCAN
 [[inserted]]

@@ -4,8 +4,10 @@ import re
 import pya
 
 level = os.environ["LEVEL"]
-boxes = os.path.join(os.environ["BUILD_DIR"], level, "3_place.boxes")
-image = os.path.join(os.environ["PROJECT_DIR"], "doc", "images", level + "_placed.png")
+stage = os.environ["STAGE"]
+build = os.path.join(os.environ["BUILD_DIR"], level)
+name = {"3_place": "placed", "6_final": "routed"}[stage]
+image = os.path.join(os.environ["PROJECT_DIR"], "doc", "images", "%s_%s.png" % (level, name))
 
 # CLASSES
 # Each instance becomes a filled box on the layer of its class.
@@ -21,11 +23,36 @@ classes = [
     ("logic", r".", 0xffa040, True),
 ]
 
+# Writes the view's image, 900 pixels along the longer side.
+def save(view, box):
+    longer = 900
+    if box.width() > box.height():
+        width, height = longer, int(longer * box.height() / box.width())
+    else:
+        width, height = int(longer * box.width() / box.height()), longer
+    view.save_image(image, width, height)
+    print("wrote %s (%d x %d)" % (image, width, height))
+
+
+# ROUTED LAYOUT
+# The routed picture is the final GDS in the platform's layer colours.
+if stage == "6_final":
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    view = pya.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(os.path.join(build, "6_final.gds"), True)
+    view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+    view.max_hier()
+    view.zoom_fit()
+    save(view, view.active_cellview().layout().top_cell().bbox())
+    raise SystemExit(0)
+
 layout = pya.Layout()
 layout.dbu = 0.001
 cell = layout.create_cell(level)
 layers = [layout.layer(index + 1, 0) for index in range(len(classes))]
-with open(boxes) as lines:
+with open(os.path.join(build, "3_place.boxes")) as lines:
     for line in lines:
         name, *corners = line.split()
         box = pya.Box(*[int(value) for value in corners])
@@ -51,12 +78,4 @@ for number, (_, _, color, filled) in enumerate(classes):
 view.max_hier()
 view.zoom_fit()
 
-# IMAGE
-box = cell.bbox()
-longer = 900
-if box.width() > box.height():
-    width, height = longer, int(longer * box.height() / box.width())
-else:
-    width, height = int(longer * box.width() / box.height()), longer
-view.save_image(image, width, height)
-print("wrote %s (%d x %d)" % (image, width, height))
+save(view, cell.bbox())

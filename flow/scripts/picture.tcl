@@ -1,12 +1,13 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/3_place.odb
+set stage $::env(STAGE)
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 
 # BOXES
 # One line per instance and signal pin: master (or "pin"), then the box in
 # database units.
-set file [open $build/3_place.boxes w]
+set file [open $build/$stage.boxes w]
 puts $file "die [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
 puts $file "core [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]"
 foreach inst [$block getInsts] {

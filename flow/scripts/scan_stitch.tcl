@@ -75,7 +75,7 @@ proc scan_input { chain } {
 proc insert_lockup { net clock chain index } {
   global block latch_master
   set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$index]
-  set output [odb::dbNet_create $block scan_lockup_${chain}_$index]
+  set output [odb::dbNet_create $block scan_lockup_${chain}_${index}_q]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect $clock
   [$latch findITerm Q] connect $output

@@ -1,18 +1,36 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/3_place.odb
+set stage 3_place
+if { [info exists ::env(STAGE)] } {
+  set stage $::env(STAGE)
+}
+read_db $build/$stage.odb
 set mode $::env(MODE)
-set ::env(SDC_FILE) $::env(MODE_SDC)
-read_constraints
-estimate_parasitics -placement
-set report $build/3_place.$mode.timing.txt
+
+# PARASITICS
+# The routed database is timed on its extracted parasitics and the tree's
+# own clock arrivals, the placed one on placement estimates.
+if { $stage == "6_final" } {
+  set ::clock_tree_built 1
+  read_constraints $::env(MODE_SDC)
+  read_spef $build/6_final.spef
+  set report $build/$stage.$mode.$corner.timing.txt
+} else {
+  read_constraints $::env(MODE_SDC)
+  estimate_parasitics -placement
+  set report $build/$stage.$mode.timing.txt
+}
 
 # SLACK
 report_worst_slack -max > $report
 report_tns >> $report
+report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -setup >> $report
 check_setup -verbose >> $report
 
 # CELLS
@@ -20,7 +38,7 @@ set total 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match TAPCELL* $master] } {
+  if { [regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
     continue
   }
   incr total
@@ -28,8 +46,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr slvt
   }
 }
-set summary [format "%s %s: worst slack %.1f ps, tns %.1f ps, %d cells, %.1f%% SLVT" $level $mode \
-  [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] $total [expr {100.0 * $slvt / $total}]]
+set summary [format "%s %s %s %s: worst slack %.1f ps, tns %.1f ps, hold %.1f ps, %d cells, %.1f%% SLVT" \
+  $level $stage $mode $corner \
+  [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+  [sta::format_time [sta::worst_slack_cmd min] 3] $total [expr {100.0 * $slvt / $total}]]
 puts $summary
 set file [open $report a]
 puts $file $summary

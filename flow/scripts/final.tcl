@@ -1,0 +1,24 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $build/5_3_hold.odb
+set block [ord::get_db_block]
+
+# FINAL DATABASE
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
