@@ -60,3 +60,7 @@ The bench's seed now gives 128.00, and the other seeds' misses stay listed in si
 A hit granted in the late phase takes one cycle more, so the latency run measures 17 cycles (limit 18).
 A standalone synthesis of the grant went from 3,134 to 3,696 cells (517 to 588 flops); its timing at the top is judged at placement.
 Oldest-first arbitration might remove the last episodes, but it puts an age compare into the grant choice, which was near-critical at placement, and it was not tried.
+
+The top was synthesized (37,881 cells) and placed again on this RTL with the routed lane's views.
+Detailed placement reads -29.8 ps (TNS -154 ps) in the flow's constraints with ideal clocks, against -31.1 ps before the change, at 52% utilization on a die of 614.304 x 311.040 um.
+The worst endpoints are the grant's entry registers (``u_grant/entry_way[42]``), fed from the lookup pipeline's compare stage.

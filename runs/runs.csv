@@ -21,3 +21,4 @@ grant_phase,bsm_top,bench workload (seeds 1 to 6),not run,not run,not run,not ru
 lane_clock_tree,bsm_lane,global route,-203,-8321,-38,0,not run,5683
 lane_clock_tree,bsm_lane,global route,-10.2,-12,-51.0,0,not run,5446
 lane_clock_tree,bsm_lane,global route,1.5,0,-4.2,0,not run,5407
+grant_phase,bsm_top,detailed placement,-29.8,-154,not run,not run,not run,97255
