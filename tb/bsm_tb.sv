@@ -798,6 +798,7 @@ module bsm_tb;
     int misses_after;
     real random_rate;
     real position_rate;
+    context_t wide;
     steady = 250;
     void'($value$plusargs("tiles=%d", steady));
     power_on();
@@ -886,6 +887,47 @@ module bsm_tb;
       error($sformatf("HITS rose by %0d for %0d resident requests", hits_after - hits_before, ENGINES * steady));
     $display("workload, one position on eight channels: %0.2f pixels per cycle", position_rate);
     $display("FIGURE pixels_per_cycle %0.2f", (random_rate < position_rate) ? random_rate : position_rate);
+
+    // Wide-block tiles on row 0 of channel 8, each total within the limit
+    wide = make_context(8, 0, 32, 1, 1);
+    for (int column = 0; column < 32; column++)
+      model::memory_override[33'(tile_address(wide, 7'(column), 0) >> 7)] =
+        wide_block_tile(column % 16, (column < 16) ? 9 : 10 + column % 6);
+    commit_checked(8, wide);
+    for (int column = 0; column < 32; column++) begin
+      send(0, make_key(8, column, 0));
+      send(1 + column % (ENGINES - 1), make_key(8, column, 0));
+    end
+    drain();
+
+    // Zero, malformed and resident answers back to back under back-pressure
+    // Engines 0 to 3 are also held off for 150 cycles at a time, so their
+    // lanes' staging fills while all three input buffers wait behind it.
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      pix_ready_percent[engine] = (engine < 4) ? 40 : 100;
+      for (int count = 0; count < 64; count++) begin
+        int roll;
+        roll = below(100);
+        if (roll < 45)
+          send(engine, keys[below(keys.size())]);
+        else if (roll < 70)
+          send(engine, make_key(8, below(32), 0));
+        else if (roll < 85)
+          send(engine, make_key(between(48, 63), below(128), below(128)));
+        else
+          send(engine, make_key(8, below(128), between(1, 127)));
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      core_cycles(60);
+      for (int engine = 0; engine < 4; engine++)
+        pix_hold[engine] = 1;
+      core_cycles(150);
+      for (int engine = 0; engine < 4; engine++)
+        pix_hold[engine] = 0;
+    end
+    drain();
+    set_ready(100);
     check_counters();
   endtask
 
