@@ -61,7 +61,7 @@ lane-gpl: $(LANE)/3_1_gpl.odb
 lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-grt: $(LANE)/5_1_grt.odb
-lane-route: $(LANE)/5_3_hold.odb
+lane-route: $(LANE)/5_2_route.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 lane-views: $(LANE_VIEWS)
@@ -78,7 +78,7 @@ top-gpl: $(TOP)/3_1_gpl.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
-top-route: $(TOP)/5_3_hold.odb
+top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-timing: $(TOP)/3_place.func_hi.timing.txt $(TOP)/3_place.func_lo.timing.txt
@@ -135,8 +135,7 @@ $(call stage_rule,$(1),3_place.odb,detail_place,$(BUILD_DIR)/$(1)/3_3_resize.odb
 $(call stage_rule,$(1),4_cts.odb,cts,$(BUILD_DIR)/$(1)/3_place.odb,CORNERS="slow fast")
 $(call stage_rule,$(1),5_1_grt.odb,global_route,$(BUILD_DIR)/$(1)/4_cts.odb,CORNERS="slow fast")
 $(call stage_rule,$(1),5_2_route.odb,detail_route,$(BUILD_DIR)/$(1)/5_1_grt.odb)
-$(call stage_rule,$(1),5_3_hold.odb,hold_repair,$(BUILD_DIR)/$(1)/5_2_route.odb,CORNERS="slow fast")
-$(call stage_rule,$(1),6_final.odb,final,$(BUILD_DIR)/$(1)/5_3_hold.odb)
+$(call stage_rule,$(1),6_final.odb,final,$(BUILD_DIR)/$(1)/5_2_route.odb)
 
 $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef: $(BUILD_DIR)/$(1)/6_final.odb
 

@@ -76,7 +76,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 
 if { $level == "bsm_top" } {
   # Leaf nets of the core tree: the tree builder's leaf nets reached from the
-  # root through buffers.
+  # root through buffers. Its dummy loads drive no net.
   set leaves {}
   set pending [list $core_root]
   while { [llength $pending] > 0 } {
@@ -89,7 +89,10 @@ if { $level == "bsm_top" } {
         continue
       }
       if { [string match BUF* [$master getName]] } {
-        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
       } elseif { [$master isSequential] } {
         incr registers
       }

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/5_3_hold.odb
+read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 
 # FINAL DATABASE
