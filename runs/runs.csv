@@ -22,3 +22,5 @@ lane_clock_tree,bsm_lane,global route,-203,-8321,-38,0,not run,5683
 lane_clock_tree,bsm_lane,global route,-10.2,-12,-51.0,0,not run,5446
 lane_clock_tree,bsm_lane,global route,1.5,0,-4.2,0,not run,5407
 grant_phase,bsm_top,detailed placement,-29.8,-154,not run,not run,not run,97255
+clock_switch,bsm_top,detailed placement,not run,not run,not run,not run,not run,not run
+idle_power,bsm_top,detailed placement,not run,not run,not run,not run,not run,not run
