@@ -21,6 +21,12 @@ grant_phase,bsm_top,bench workload (seeds 1 to 6),not run,not run,not run,not ru
 lane_clock_tree,bsm_lane,global route,-203,-8321,-38,0,not run,5683
 lane_clock_tree,bsm_lane,global route,-10.2,-12,-51.0,0,not run,5446
 lane_clock_tree,bsm_lane,global route,1.5,0,-4.2,0,not run,5407
-grant_phase,bsm_top,detailed placement,-29.8,-154,not run,not run,not run,97255
 clock_switch,bsm_top,detailed placement,not run,not run,not run,not run,not run,not run
 idle_power,bsm_top,detailed placement,not run,not run,not run,not run,not run,not run
+grant_phase,bsm_top,detailed placement,-29.8,-154,not run,not run,not run,97255
+lane_routing,bsm_lane,final (extracted),6.6,0,-3.3,0,0,5363
+lane_hold_eco,bsm_lane,hold repair on the routed database,not run,not run,-7.1,not run,487249 (stopped),not recorded
+lane_hold_eco,bsm_lane,targeted hold ECO,not run,not run,-7.1,not run,router crash,not recorded
+top_clock_tree,bsm_top,clock tree (before repair),-235.9,-22949,not run,not run,not run,not recorded
+top_clock_tree,bsm_top,clock tree (setup repair stopped),-235.7,not recorded,not run,not run,not run,not recorded
+lane_signoff,bsm_lane,final (sign-off run),8.3,0,-7.1,0,0,5363

@@ -35,14 +35,22 @@ def save(view, box):
 
 
 # ROUTED LAYOUT
-# The routed picture is the final GDS in the platform's layer colours.
+# The routed picture is the final GDS, with the routing layers of the cells
+# and wires in one colour each, lower layers first.
 if stage == "6_final":
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    metals = [(19, 0xb0b0b0), (20, 0x1f77b4), (30, 0x2ca02c), (40, 0xff7f0e),
+              (50, 0xd62728), (60, 0x9467bd), (70, 0x8c564b)]
     view = pya.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    view.load_layout(os.path.join(build, "6_final.gds"), True)
-    view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+    index = view.load_layout(os.path.join(build, "6_final.gds"), False)
+    for number, color in metals:
+        properties = pya.LayerPropertiesNode()
+        properties.source = "%d/0@%d" % (number, index + 1)
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 2
+        view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
     save(view, view.active_cellview().layout().top_cell().bbox())
