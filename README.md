@@ -22,8 +22,8 @@ Each figure names its run. Function figures come from the sign-off command on th
 |---|---|---|---|
 | throughput, all lanes | at least 128 pixels per cycle | 128.00 on the bench's seed; 127.93 to 128.00 over seeds 1 to 6 (listed in signoff/pending) | bench `test=workload`, runs/grant_phase.rst |
 | hit latency | at most 18 core cycles | 17 | bench `test=latency` |
-| coverage | 90% of lines and branches | top 99.6% and 98.8% (before the bench extension), lane 100% and 100% | `signoff run --only coverage`, runs/lane_signoff.rst |
-| mutants caught (top) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `make test` |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, lane 100% and 100% | `make test` (CI rehearsal on commit 9aad2c1) |
+| mutants caught (top) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `make test` (CI rehearsal on commit 9aad2c1) |
 | mutants caught (lane) | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | runs/lane_signoff.rst |
 | lane setup, every mode at SS | no negative slack | func_hi +8.3 ps, func_lo +217.2 ps | runs/lane_signoff.rst |
 | lane hold, every mode at FF | no negative slack | -7.1 ps, 15 endpoints (miss, listed) | runs/lane_signoff.rst, runs/lane_hold_eco.rst |
