@@ -84,3 +84,9 @@ Not covered
 Both simulators have zero delay, so they prove the connections, the shift enable and the clock gating in shift, but not shift timing or hold.
 Lockup latch placement against clock skew is left to static timing in the scan_shift mode.
 These netlists come from placement. The final netlists (``build/flow/<level>/6_final.v``) are the default inputs of ``make scan-shift`` and have not been run yet.
+
+Frozen RTL
+----------
+
+On the frozen RTL the lane's final netlist (``build/flow/bsm_lane/6_final.v``) passed both chains (3,798 and 3,475 flops), and the top's placed netlist with that lane netlist in every lane passed all 16 chains (4,324 flops on each even chain and 4,001 or 4,002 on odd chains, 66,601 scan flops, 50 non-scan flops).
+The top's final netlist does not exist yet.

@@ -40,7 +40,7 @@ Each figure names its run. Function figures come from the sign-off command on th
 | channel between lanes | at most 12 um | 11.66 um | floorplan check |
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
 | static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top not measured yet | runs/lane_signoff.rst |
-| scan chains | every chain shifts | lane 2 of 2 on its final netlist, top 16 of 16 on its placed netlist | runs/scan_shift.rst |
+| scan chains | every chain shifts | lane 2 of 2 on its final netlist, top 16 of 16 on its placed netlist with the final lanes | runs/scan_shift.rst |
 | clock switch | no pixel lost, no phase under 0.443 ns | pass, shortest phase 0.444 ns (placed top, routed lane) | runs/clock_switch.rst |
 
 Open items:
