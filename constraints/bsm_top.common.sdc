@@ -154,21 +154,28 @@ if {!$functional} {
 # ASYNCHRONOUS INPUTS
 # The resets and clk_sel go only into synchronizers, so they are bounded and not timed to a clock edge.
 # The bound counts from the port delay and leaves one pll_hi period for the route to the synchronizer.
+# An input's delay counts from its reference's clock arrival (cfg_clk_out at its own port in the
+# functional modes), so the input bounds keep clock latency: the capture register's arrival then stands
+# against that reference, and the route keeps its period once the tree is built. With
+# -ignore_clock_latency the launch still carried the reference's arrival (1.3 ns after the first top
+# tree) while the capture side lost its own, and every input bound failed by that latency. The output
+# bounds below keep -ignore_clock_latency: there OpenSTA adds no arrival of the output's reference, and
+# the launch register's own arrival counts against the bound.
 set async_bound [expr {$control_budget + $hi_period}]
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports {core_rst_n cfg_rst_n fab_rst_n clk_sel}]
+set_max_delay $async_bound -from [get_ports {core_rst_n cfg_rst_n fab_rst_n clk_sel}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n fab_rst_n clk_sel}]
 
 # SCAN PORTS IN FUNCTIONAL MODES
 if {$functional} {
   # Scan data is shifted only in scan_shift, which times it against scan_clk. Here a 55% cfg_clk budget cannot meet
   # a core_clk register one core period away, so scan_in and scan_out keep a bound and their hold check.
-  set_max_delay -ignore_clock_latency $async_bound -from [get_ports scan_in*]
+  set_max_delay $async_bound -from [get_ports scan_in*]
   set_max_delay -ignore_clock_latency $async_bound -to [get_ports scan_out*]
 }
 if {$constraint_mode eq "flow"} {
   # The flow leaves the test pins free so that shift paths get hold repair. They change only with the clocks
   # stopped and are held in every sign-off mode, so their fanout gets a bound and no hold padding.
-  set_max_delay -ignore_clock_latency $async_bound -from [get_ports {scan_en scan_mode}]
+  set_max_delay $async_bound -from [get_ports {scan_en scan_mode}]
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 

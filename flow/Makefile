@@ -124,6 +124,23 @@ $(BUILD_DIR)/$(1)/$(2): $(BUILD_DIR)/$(1)/$(basename $(2)).inputs
 endef
 
 # CORNERS="slow fast" loads both corners, so that hold is repaired at each.
+# The lane's only clock is a primary clock at its port.
+define lane_clock_stages
+$(call stage_rule,bsm_lane,4_cts.odb,cts,$(LANE)/3_place.odb,CORNERS="slow fast")
+$(call stage_rule,bsm_lane,5_1_grt.odb,global_route,$(LANE)/4_cts.odb,CORNERS="slow fast")
+endef
+
+# The top's core_clk and cfg_clk are generated clocks, whose source latencies
+# OpenSTA mixes between corners loaded in one session. The top's tree and its
+# repairs therefore load one corner each: the tree and setup repair the slow
+# corner, hold repair the fast one, and global route the slow one.
+define top_clock_stages
+$(call stage_rule,bsm_top,4_1_tree.odb,top_tree,$(TOP)/3_place.odb,CORNERS=slow)
+$(call stage_rule,bsm_top,4_2_setup.odb,top_repair,$(TOP)/4_1_tree.odb,CORNERS=slow REPAIR=setup,.setup)
+$(call stage_rule,bsm_top,4_cts.odb,top_repair,$(TOP)/4_2_setup.odb,CORNERS=fast REPAIR=hold,.hold)
+$(call stage_rule,bsm_top,5_1_grt.odb,global_route,$(TOP)/4_cts.odb,CORNERS=slow)
+endef
+
 define level_stages
 $(call stage_rule,$(1),2_1_scan.odb,scan_swap,$(BUILD_DIR)/$(1)/1_synth.v)
 $(call stage_rule,$(1),2_2_floorplan.odb,$(2)_floorplan,$(BUILD_DIR)/$(1)/2_1_scan.odb)
@@ -132,8 +149,7 @@ $(call stage_rule,$(1),3_1_gpl.odb,global_place,$(BUILD_DIR)/$(1)/2_3_pdn.odb)
 $(call stage_rule,$(1),3_2_scan.odb,scan_stitch,$(BUILD_DIR)/$(1)/3_1_gpl.odb)
 $(call stage_rule,$(1),3_3_resize.odb,resize,$(BUILD_DIR)/$(1)/3_2_scan.odb)
 $(call stage_rule,$(1),3_place.odb,detail_place,$(BUILD_DIR)/$(1)/3_3_resize.odb)
-$(call stage_rule,$(1),4_cts.odb,cts,$(BUILD_DIR)/$(1)/3_place.odb,CORNERS="slow fast")
-$(call stage_rule,$(1),5_1_grt.odb,global_route,$(BUILD_DIR)/$(1)/4_cts.odb,CORNERS="slow fast")
+$(if $(filter bsm_top,$(1)),$(top_clock_stages),$(lane_clock_stages))
 $(call stage_rule,$(1),5_2_route.odb,detail_route,$(BUILD_DIR)/$(1)/5_1_grt.odb)
 $(call stage_rule,$(1),6_final.odb,final,$(BUILD_DIR)/$(1)/5_2_route.odb)
 

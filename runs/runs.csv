@@ -30,3 +30,6 @@ lane_hold_eco,bsm_lane,targeted hold ECO,not run,not run,-7.1,not run,router cra
 top_clock_tree,bsm_top,clock tree (before repair),-235.9,-22949,not run,not run,not run,not recorded
 top_clock_tree,bsm_top,clock tree (setup repair stopped),-235.7,not recorded,not run,not run,not run,not recorded
 lane_signoff,bsm_lane,final (sign-off run),8.3,0,-7.1,0,0,5363
+top_clock_tree_2,bsm_top,clock tree (before repair),-211.8,-13263,not run,not run,not run,not recorded
+top_clock_tree_2,bsm_top,setup repair (slow),-211.8,-1943,not run,not run,not run,97649
+top_clock_tree_2,bsm_top,hold repair (fast),not run,not run,-13.3,not run,not run,98093

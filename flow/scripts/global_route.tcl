@@ -4,13 +4,6 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
-# The top's control inputs count from cfg_clk_out, and after the tree their
-# launch carries its propagated latency (1.3 ns) while their bound to the core
-# registers ignores clock latency. Repair leaves those bounds alone, because
-# no buffer can meet them. They are the constraints' to settle.
-if { $level == "bsm_top" } {
-  set_false_path -setup -from [get_ports {scan_in* *_rst_n clk_sel}]
-}
 set_case_analysis 0 [get_ports $test_pins]
 
 # GLOBAL ROUTE
