@@ -170,7 +170,10 @@ if {$functional} {
   # Scan data is shifted only in scan_shift, which times it against scan_clk. Here a 55% cfg_clk budget cannot meet
   # a core_clk register one core period away, so scan_in and scan_out keep a bound and their hold check.
   set_max_delay $async_bound -from [get_ports scan_in*]
-  set_max_delay -ignore_clock_latency $async_bound -to [get_ports scan_out*]
+  # A scan_out port carries its chain's last flop, which in the functional modes is a core register of the
+  # top or of a lane as far as the east end of the die. Nothing samples it there, so its bound is one
+  # cfg_clk period, the period of its port budget's clock, after that budget.
+  set_max_delay -ignore_clock_latency [expr {$control_budget + 2.0 * $core_period}] -to [get_ports scan_out*]
 }
 if {$constraint_mode eq "flow"} {
   # The flow leaves the test pins free so that shift paths get hold repair. They change only with the clocks

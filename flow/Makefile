@@ -131,13 +131,13 @@ $(call stage_rule,bsm_lane,5_1_grt.odb,global_route,$(LANE)/4_cts.odb,CORNERS="s
 endef
 
 # The top's core_clk and cfg_clk are generated clocks, whose source latencies
-# OpenSTA mixes between corners loaded in one session. The top's tree and its
-# repairs therefore load one corner each: the tree and setup repair the slow
-# corner, hold repair the fast one, and global route the slow one.
+# OpenSTA mixes between corners loaded in one session. The top's tree, its
+# setup repair and its global route therefore load the slow corner alone.
+# Hold repair loads both, so that it cannot break setup at the slow corner.
 define top_clock_stages
 $(call stage_rule,bsm_top,4_1_tree.odb,top_tree,$(TOP)/3_place.odb,CORNERS=slow)
 $(call stage_rule,bsm_top,4_2_setup.odb,top_repair,$(TOP)/4_1_tree.odb,CORNERS=slow REPAIR=setup,.setup)
-$(call stage_rule,bsm_top,4_cts.odb,top_repair,$(TOP)/4_2_setup.odb,CORNERS=fast REPAIR=hold,.hold)
+$(call stage_rule,bsm_top,4_cts.odb,top_repair,$(TOP)/4_2_setup.odb,CORNERS="slow fast" REPAIR=hold,.hold)
 $(call stage_rule,bsm_top,5_1_grt.odb,global_route,$(TOP)/4_cts.odb,CORNERS=slow)
 endef
 

@@ -15,8 +15,13 @@ report_tns
 
 # REPAIR
 # As after the tree, setup is repaired with the test pins at 0 and hold with
-# them free. Only the nets that the repair touched are routed again.
-global_route -start_incremental
+# them free. In the lane only the nets that the repair touched are routed
+# again. At the top the incremental route after repair ended with congestion
+# (GRT-0116) where the first route had none, so the top is routed again whole.
+set incremental [expr {$level ne "bsm_top"}]
+if { $incremental } {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports $test_pins]
@@ -24,7 +29,11 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 4 -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt.repair.congestion.rpt
+if { $incremental } {
+  global_route -end_incremental -congestion_report_file $build/5_1_grt.repair.congestion.rpt
+} else {
+  global_route -congestion_report_file $build/5_1_grt.repair.congestion.rpt -verbose
+}
 check_placement -verbose
 
 # ANTENNAS

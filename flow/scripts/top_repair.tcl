@@ -1,16 +1,17 @@
-# The top's timing repair after the tree, one corner per session (REPAIR and
-# CORNERS from the Makefile): setup at the slow corner, then hold at the fast
-# corner. With several corners loaded, OpenSTA mixes the corners' source
-# latencies of the generated clocks core_clk and cfg_clk, so the flow's
-# two-corner repair chased setup and hold misses that sign-off, one corner at
-# a time, does not have (runs/top_clock_tree.rst).
+# The top's timing repair after the tree (REPAIR and CORNERS from the
+# Makefile): setup at the slow corner alone, then hold with both corners.
+# With several corners loaded, OpenSTA mixes the corners' source latencies of
+# the generated clocks core_clk and cfg_clk, so a two-corner setup repair
+# chased setup misses that sign-off, one corner at a time, does not have
+# (runs/top_clock_tree.rst).
 source [file dirname [info script]]/common.tcl
 
 set repair $::env(REPAIR)
 set inputs [dict get {setup 4_1_tree hold 4_2_setup} $repair]
 set result [dict get {setup 4_2_setup hold 4_cts} $repair]
-if { [llength $corners] != 1 } {
-  error "top_repair.tcl repairs one corner per session, not $corners"
+set expected [dict get {setup {slow} hold {slow fast}} $repair]
+if { $corners != $expected } {
+  error "top_repair.tcl repairs $repair with the corners $expected, not $corners"
 }
 
 read_db $build/$inputs.odb
@@ -34,13 +35,16 @@ if { $repair == "setup" } {
   report_tns
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 } else {
-  # Hold is repaired with the test pins free, so that shift paths are
-  # included, and with a margin of 4 ps, because flat timing reads a lane's
-  # hold 4 to 6 ps worse than the lane alone. The hold buffers (HB) are freed
-  # for this repair only.
+  # Hold is repaired with both corners loaded, so that no hold buffer breaks
+  # setup at the slow corner: repaired at the fast corner alone, hold buffers
+  # on shared fan-in took a bank SRAM's ce_in from -60 to -371 ps of setup.
+  # The mixed source latencies then read hold about 38 ps worse than the fast
+  # corner alone on core paths, which is margin enough, so none is added.
+  # Test pins are free, so that shift paths are included. The hold buffers
+  # (HB) are freed for this repair only.
   report_worst_slack -min
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 4 -max_buffer_percent 40
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 40
   set_dont_use [get_lib_cells */HB*]
   detailed_placement
   optimize_mirroring

@@ -145,6 +145,37 @@ for {set engine 0} {$engine < 8} {incr engine} {
   lappend gate_x [expr {$pin_x / double($dbu)}]
 }
 
+# LANE LOCKUP LATCHES
+# Each top chain enters its lane through a lockup latch on the launching
+# flop's clock, which scan stitching put at that flop. The latch's output then
+# crossed up to 300 um to the lane's scan_in pin in the half period after the
+# falling edge (-162.5 ps in func_hi after setup repair). The latch moves just
+# under the lane pin, so that the long wire lies ahead of it, where the path
+# has a whole period.
+set moved_latches 0
+for {set engine 0} {$engine < 8} {incr engine} {
+  set lane [$block findInst u_lane$engine]
+  foreach chain {0 1} {
+    set pin [$lane findITerm "scan_in\[$chain\]"]
+    set net [$pin getNet]
+    set latch ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match scan_lockup_* [[$iterm getInst] getName]] } {
+        set latch [$iterm getInst]
+      }
+    }
+    if { $latch == "" } {
+      error "u_lane$engine scan_in\[$chain\] is not driven by a lockup latch"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$latch getMaster] getWidth] / 2}]
+    $latch setLocation $x [expr {[[$lane getBBox] yMin] - round(1.08 * $dbu)}]
+    $latch setPlacementStatus PLACED
+    incr moved_latches
+  }
+}
+puts "lane lockup latches moved under their lane pins: $moved_latches"
+
 # SRAM CLOCKS
 # The tree builder puts macros on a tree of their own, clocked well before the
 # registers. The SRAMs' clock pins come off the root too and are hung on the
@@ -239,8 +270,11 @@ foreach inst $held {
   puts [format "held %s at %.2f %.2f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Leaf nets of the core tree: the tree builder's leaf nets reached from the
-# root through buffers. Its dummy loads drive no net.
+# Leaf nets of the core register tree: the tree builder's leaf nets reached
+# from the root through buffers, in its register tree (named *_regs). Its
+# other tree, which feeds the clock gates, has leaves about 155 ps earlier:
+# an SRAM hung there was clocked that much before its flops. The dummy loads
+# drive no net.
 set leaves {}
 set pending [list $core_root]
 while { [llength $pending] > 0 } {
@@ -261,7 +295,7 @@ while { [llength $pending] > 0 } {
       incr registers
     }
   }
-  if { $registers > 0 && [string match clknet_leaf_* [$net getName]] } {
+  if { $registers > 0 && [string match clknet_leaf_*_regs [$net getName]] } {
     lappend leaves $net
   }
 }
