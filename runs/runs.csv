@@ -33,3 +33,5 @@ lane_signoff,bsm_lane,final (sign-off run),8.3,0,-7.1,0,0,5363
 top_clock_tree_2,bsm_top,clock tree (before repair),-211.8,-13263,not run,not run,not run,not recorded
 top_clock_tree_2,bsm_top,setup repair (slow),-211.8,-1943,not run,not run,not run,97649
 top_clock_tree_2,bsm_top,hold repair (fast),not run,not run,-13.3,not run,not run,98093
+top_routing_2,bsm_top,global route,-152.3,-13959,-9.6,0,not run,98227
+top_routing_2,bsm_top,final (flow timing func_hi SS/FF),-104.8,-9820,-31.4,0,0,not recorded

@@ -41,3 +41,45 @@ After global route the setup misses are the lookup path into the grant stage (19
 A third run took the same tree and setup repair with hold repaired at the fast corner alone (5,461 hold buffers).
 It came out worse after global route, -176.1 ps and TNS -14,273 ps on 373 endpoints, against -168.8 ps and -10,213 ps on 312 endpoints for the second run after the same repair, so the second run's two-corner hold repair stays.
 The third run was stopped at the start of detailed routing.
+
+Detailed route, final database and sign-off
+-------------------------------------------
+
+The second run's detailed route (8 threads) ended with no violation after five optimization iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17572.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2935.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first sign-off run on that database stopped in Yosys, because the trunk and lane tree buffers drive nets of their own names:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clock_lane_tree_1_0' because a signal with the same name was already created
+
+and the flow's own timing read the SPEF's nodes of those nets as instance pins (STA-1652).
+The final stage now renames such nets (11 at the top, none in the lane) before it writes the netlist, DEF and SPEF.
+
+The flow's final timing (``timing.tcl``, each mode and corner in a session of its own, on the final SPEF):
+
+.. code-block:: text
+
+   bsm_top 6_final func_hi slow: worst slack -104.8 ps, tns -9820.0 ps, hold -25.1 ps, 49730 cells, 8.5% SLVT
+   bsm_top 6_final func_hi fast: worst slack 106.1 ps, tns 0.0 ps, hold -31.4 ps
+   bsm_top 6_final func_lo slow: worst slack -3.2 ps, tns -3.2 ps, hold -25.1 ps
+   bsm_top 6_final scan_shift slow: worst slack 191.5 ps, tns 0.0 ps, hold -210.5 ps
+
+The sign-off command ran in two parts on the same checkout: the function checks (``build/signoff/bsm_top_function``: lock, design, bench, coverage, mutants, goals, all pass) and every other check (``build/signoff/bsm_top``), in func_hi, func_lo and scan_shift.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsm_top (not signed off): 14 passed; failed: gatesim, equiv, rtl, crossings, ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=37863 die_area_um2=1.9107e+05 wire_length_um=9.8588e+05 power_mw=153.47 setup_slack_ns=-0.10476 hold_slack_ns=-0.21054
+
+Passing: size, structure, placement, grid, parasitics, corners, power, macros, lvs, routing, exceptions, constrained, sdc and drc (3,652 s).
+Every failing item is in signoff/pending with its figure.
+The scan_shift hold misses run from fab_clk registers into the core-side synchronizers' first stages: in shift every root carries scan_clk, and the fab tree reaches its registers about 257 ps before the core tree.
+Not run on this database: a ``--record`` run, and the idle power and flat timing scripts (the scan shift, SLVT, final floorplan and clock-switch scripts did run on it, see the README).

@@ -3,6 +3,19 @@ source [file dirname [info script]]/common.tcl
 read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 
+# NET NAMES
+# A net named like an instance (the top's trunk buffers drive nets of their
+# own names) stops Yosys reading the netlist and makes SPEF readers take the
+# net's nodes for the instance's pins. Such nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # FINAL DATABASE
 global_connect
 write_db $build/6_final.odb
