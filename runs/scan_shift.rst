@@ -90,3 +90,28 @@ Frozen RTL
 
 On the frozen RTL the lane's final netlist (``build/flow/bsm_lane/6_final.v``) passed both chains (3,798 and 3,475 flops), and the top's placed netlist with that lane netlist in every lane passed all 16 chains (4,324 flops on each even chain and 4,001 or 4,002 on odd chains, 66,601 scan flops, 50 non-scan flops).
 The top's final netlist does not exist yet.
+
+Scan enables and the shift-mode exceptions
+------------------------------------------
+
+The first sign-off run of the routed top read -210.5 ps of hold in scan_shift at SS (320 endpoints, 1,339 at FF), from fab_clk registers into the core side's synchronizer first stages, whose trees scan_clk reaches 257 ps apart in shift, and -143.0 ps of output hold on ``s_axil_rdata``.
+While scan_en is 1 none of these paths can reach a chain, so ``constraints/bsm_top.scan_shift.sdc`` now leaves untimed in shift the D inputs of the scan flops, the inputs of the flops off the chains (except the clock mux's synchronizers and the select acknowledge synchronizer, whose PLL crossings keep their bounds), the SRAM inputs, the clock gates' enables (except the glitch-free mux's two gates) and every output but ``scan_out``.
+These are false paths inside one clock, so the trace step of ``scripts/scan_shift.py`` now proves what they rest on, on each netlist it reads: every chain runs from ``scan_in`` to ``scan_out`` through buffers and inverters alone, every scan flop is on a chain, and the SE pin of every scan flop and every clock gate, and the ``scan_en`` pin of every lane, is driven from the block's ``scan_en`` port through buffers and an even number of inverters.
+The glitch-free mux's two gates have SE tied low and are exempt by name (``--gate-exempt``), because the test mux replaces their output with scan_clk in scan mode.
+
+On the final netlists of commit 4e2993d the trace reads:
+
+.. code-block:: text
+
+   TRACE scan flops 66601 on chains 66601 off chains 0 non-scan flops 50
+   TRACE scan enables: 66601 scan flops, 516 clock gates (2 exempt) and 8 blocks, 0 not driven by scan_en
+
+With the new shift constraints, the same routed top read no hold miss in scan_shift at SS and 18 at FF, all at SI pins (worst -8.2 ps), in the flow's timing script on the final database and SPEF; these are real shift-path misses and stay timed.
+
+``tests/cases/scan_shift_bad_lane.py`` now also ties the SE of the 301st flop of chain 0 low. The trace then fails on it as well (exit code 1):
+
+.. code-block:: text
+
+   TRACE scan enables: 7273 scan flops, 53 clock gates (0 exempt) and 0 blocks, 1 not driven by scan_en
+   TRACE enable \u_input/u_half1/g_beat[2].beat[34]$_DFF_P_/SE comes from TIELOx1_ASAP7_75t_L scan_case_tie/L through 0 inverters
+   SCAN FAIL

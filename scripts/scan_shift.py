@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import re
 import sys
@@ -350,6 +351,80 @@ def trace_chain(modules, loads_of, module_name, index, prefix=""):
             net = pins[len(pins) - 1 - bit]
 
 
+# SCAN ENABLE TRACE
+# In shift every scan flop must take SI, and every clock gate must pass its
+# clock, whatever the functional logic holds. So each scan flop's SE, each
+# clock gate's SE and each block's scan_en must come from the block's scan_en
+# port through buffers and an even number of inverters. The shift-mode
+# constraints rest on this and on the chain trace, and they leave the
+# functional D inputs and the gates' enables untimed. Gates named by
+# --gate-exempt are skipped.
+DRIVER_PINS = ("Y", "Q", "QN", "GCLK", "H", "L")
+
+
+def is_output(module, pin):
+    return any(name == pin and direction == "output" for name, direction, msb, lsb in module.ports)
+
+
+def enable_source(inputs, loads, net, modules):
+    inverters = 0
+    for _ in range(256):
+        if net in inputs:
+            return inputs[net], inverters
+        drivers = [(instance, pin) for instance, pin, position, width in loads.by_net.get(net, [])
+                   if (pin in DRIVER_PINS and instance.master not in modules)
+                   or (instance.master in modules and is_output(modules[instance.master], pin))]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net}", inverters
+        instance, pin = drivers[0]
+        if (is_buffer(instance.master) or is_inverter(instance.master)) and pin == "Y":
+            inverters += 1 if is_inverter(instance.master) else 0
+            net = output_net(instance, "A")
+            continue
+        return f"{instance.master} {instance.name}/{pin}", inverters
+    return "a loop", inverters
+
+
+def check_enables(modules, loads_of, module_name, exempt, prefix=""):
+    module = modules[module_name]
+    loads = loads_of(module_name)
+    inputs = {}
+    for name, direction, msb, lsb in module.ports:
+        if direction == "input":
+            for bit in module.bits(name):
+                inputs[module.find(bit)] = name
+    problems = []
+    counts = {"scan flops": 0, "clock gates": 0, "exempt gates": 0, "blocks": 0}
+    for instance in module.instances:
+        master = instance.master
+        if is_scan_flop(master):
+            kind = "scan flops"
+        elif master.startswith("ICG"):
+            kind = "clock gates"
+            if any(fnmatch.fnmatchcase(prefix + instance.name.lstrip("\\"), pattern) for pattern in exempt):
+                counts["exempt gates"] += 1
+                continue
+        elif master in modules:
+            kind = "blocks"
+        else:
+            continue
+        pin = "scan_en" if master in modules else "SE"
+        nets = instance.pins.get(pin, [])
+        if not nets or nets[0].startswith("const_"):
+            problems.append(f"{prefix}{instance.name}/{pin} is not connected")
+            continue
+        source, inverters = enable_source(inputs, loads, module.find(nets[0]), modules)
+        counts[kind] += 1
+        if source != "scan_en" or inverters % 2:
+            problems.append(f"{prefix}{instance.name}/{pin} comes from {source} through {inverters} inverters")
+        if master in modules:
+            inner, inner_counts = check_enables(modules, loads_of, master, exempt, f"{prefix}{instance.name}/")
+            problems += inner
+            for key in counts:
+                counts[key] += inner_counts[key]
+    return problems, counts
+
+
 def all_flops(modules, module_name, prefix=""):
     found = []
     for instance in modules[module_name].instances:
@@ -462,6 +537,7 @@ def main():
     parser.add_argument("--models", action="append", default=[], help="cell and macro models")
     parser.add_argument("--kit-verilog", help="folder of the kit's Verilog cell models")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--gate-exempt", action="append", default=[], help="clock gates whose SE is not traced")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -527,9 +603,16 @@ def main():
     for name in off_chain[:10]:
         report.append(f"TRACE off chain {name}")
 
+    enable_problems, counts = check_enables(modules, loads_of, options.top, options.gate_exempt)
+    report.append(f"TRACE scan enables: {counts['scan flops']} scan flops, {counts['clock gates']} clock gates "
+                  f"({counts['exempt gates']} exempt) and {counts['blocks']} blocks, "
+                  f"{len(enable_problems)} not driven by scan_en")
+    for problem in enable_problems[:10]:
+        report.append(f"TRACE enable {problem}")
+
     write_bench(f"{options.out}/bench.sv", modules, options.top, options.scan_clock, lengths, inversions)
     print("\n".join(report))
-    broken = any(length == 0 for length in lengths) or off_chain or odd_inverters
+    broken = any(length == 0 for length in lengths) or off_chain or odd_inverters or enable_problems
     return 1 if broken else 0
 
 

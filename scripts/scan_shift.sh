@@ -84,9 +84,12 @@ else
 fi
 
 # CHAIN TRACE
+# The glitch-free mux's two gates lie ahead of the test mux, which puts
+# scan_clk in place of their output in scan mode, so their SE is tied low.
 trace_status=0
 timeout 600 python3 scripts/scan_shift.py --top "$level" --chains "$chains" --scan-clock "$scan_clock" \
-  "${models[@]}" --out "$out" "${netlists[@]}" >"$out/trace.log" 2>&1 || trace_status=$?
+  --gate-exempt 'u_clocking/u_clock_mux/*' "${models[@]}" --out "$out" "${netlists[@]}" >"$out/trace.log" 2>&1 \
+  || trace_status=$?
 cat "$out/trace.log"
 [ "$trace_status" -le 1 ] || fail "chain trace could not run"
 

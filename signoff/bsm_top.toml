@@ -41,7 +41,7 @@ lib = { slow = "$lane_views/bsm_lane_slow.lib", fast = "$lane_views/bsm_lane_fas
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and functional modes hold the scan controls at 0"
@@ -101,8 +101,8 @@ reason = "reset and down states of the fill FIFO reset unit, each seen on the ot
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill.u_ar_fifo.read_gray", "u_fill.u_ar_fifo.write_gray", "u_fill.u_r_fifo.read_gray", "u_fill.u_r_fifo.write_gray", "u_fill.u_ar_fifo.read_bin[2]", "u_fill.u_ar_fifo.write_bin[2]", "u_fill.u_r_fifo.read_bin[2]", "u_fill.u_r_fifo.write_bin[2]"]
-reason = "Gray-coded FIFO pointers. Synthesis merges the top Gray bit with the top binary bit, so both names cross"
+from = ["u_fill.u_ar_fifo.read_gray", "u_fill.u_ar_fifo.write_gray", "u_fill.u_r_fifo.read_gray", "u_fill.u_r_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "qualified"

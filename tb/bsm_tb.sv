@@ -1978,7 +1978,10 @@ module bsm_tb;
       send(count % ENGINES, random_key(count % 2));
     drain();
 
-    // Shift and capture on scan_clk; the bench judges nothing while the flops hold scan data
+    // Shift and capture on scan_clk; the bench judges nothing while the flops hold scan data.
+    // The RTL's assertions go off too, until every domain is back in reset,
+    // because shifting leaves any state in the flops that a lane reads.
+    $assertoff;
     checks_on = 0;
     for (int engine = 0; engine < ENGINES; engine++)
       pix_hold[engine] = 1;
@@ -2006,6 +2009,7 @@ module bsm_tb;
     cfg_rst_n = 0;
     fab_rst_n = 0;
     #20;
+    $asserton;
     flush_ports();
     clear_counts();
     fab_reset_seen = 0;

@@ -46,11 +46,20 @@ def main():
     statement = re.sub(r"\.SI\([^)]*\)", f".SI({broken.pins['QN'][0]} )", text[start:end])
     text = text[:start] + statement + text[end:]
 
+    # TIED ENABLE
+    tied = by_name[chain_0[300]]
+    start, end = instance_span(text, tied.name)
+    statement = re.sub(r"\.SE\([^)]*\)", ".SE(scan_case_low)", text[start:end])
+    tie = "\n TIELOx1_ASAP7_75t_L scan_case_tie (.L(scan_case_low));"
+    text = text[:start] + statement + tie + text[end:]
+    text = text.replace("\n wire ", "\n wire scan_case_low;\n wire ", 1)
+
     Path(target).parent.mkdir(parents=True, exist_ok=True)
     with open(target, "w") as handle:
         handle.write(text)
     print(f"inverter ahead of {inverted.name} (chain 0, flop 101)")
     print(f"SI of {broken.name} (chain 1, flop 201) tied to its own QN")
+    print(f"SE of {tied.name} (chain 0, flop 301) tied low")
 
 
 if __name__ == "__main__":
