@@ -228,8 +228,10 @@ Power grid
 ~~~~~~~~~~
 
 The lanes have M1/M2 rails with M5 and M6 straps.
-The top has its own rails, M7 straps that join the lanes, and an M8/M9 mesh over the whole die.
+The top has its own rails, M5 and M6 straps at 10.8 um (M6 also through the crossbar band), M7 straps at 21.6 um that join the lanes, and an M8/M9 mesh of 1.6 um straps at 10.8 um over the whole die, whose M9 straps are the supply pins.
+Macro grids put M5 straps at 2.16 um over every SRAM, and M6 straps at 2.7 um over the tag and context SRAMs, which draw about 5 mW each on 17 x 22 um.
 The static drop limit of 3% per rail is split as 1.0% in the lane and 2.0% at the top, because the drops add.
+A sparser first grid (M8/M9 at 43.2 um, no M6 in the crossbar band) dropped 8.7% (runs/top_power_grid.rst).
 The SRAMs are counted at 6 mW per bank and 2 mW per small SRAM, 52 mW in all.
 
 Clock tree and budgets

@@ -94,28 +94,38 @@ $(LANE)/1_synth.inputs: bsm_lane/config.mk $(wildcard $(PROJECT_DIR)/rtl/lane/*.
 		$(PROJECT_DIR)/rtl/lib/bsm_clock_gate.sv $(SDC_bsm_lane) FORCE
 	$(stamp)
 
+# ORFS judges its own results by date, which a changed setting or hook does not
+# move, so its folder is cleared whenever a stamp asks for synthesis.
 $(LANE)/1_synth.v: $(LANE)/1_synth.inputs
+	rm -rf $(LANE)/orfs
 	$(call orfs,bsm_lane)
 	cp $(LANE)/orfs/results/asap7/bsm_lane/base/1_2_yosys.v $@
 
-$(TOP)/1_synth.inputs: bsm_top/config.mk $(wildcard $(PROJECT_DIR)/rtl/*/*.sv) $(SDC_bsm_top) FORCE
+$(TOP)/1_synth.inputs: bsm_top/config.mk bsm_top/synth_names.tcl $(wildcard $(PROJECT_DIR)/rtl/*/*.sv) $(SDC_bsm_top) FORCE
 	$(stamp)
 
 # The top sees the lane as a black box. Yosys writes the lane's default
 # parameter onto each instance, which the OpenROAD netlist reader rejects. The
 # lane is instantiated without an override, so the value is dropped.
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	rm -rf $(TOP)/orfs
 	$(call orfs,bsm_top)
 	perl -0pe 's/bsm_lane\s*#\(\s*\.STAGE_ROWS\([^()]*\)\s*\)/bsm_lane/g' \
 		$(TOP)/orfs/results/asap7/bsm_top/base/1_2_yosys.v > $@
 
 # STAGES
-# Every stage reads common.tcl and the level's constraints. The top's stages
-# also read the routed lane's abstract and timing views.
+# Every stage reads common.tcl and the level's flow constraints. The top's
+# stages also read the routed lane's abstract and timing views, and its flow
+# constraints are the two files that it reads, so that an edit to a mode's
+# file reruns only that mode's reports.
 # stage_rule: level, result, script, inputs, settings, log suffix
+flow_sdc_bsm_lane := $(wildcard $(PROJECT_DIR)/constraints/bsm_lane.*.sdc)
+flow_sdc_bsm_top := $(PROJECT_DIR)/constraints/bsm_top.flow.sdc $(PROJECT_DIR)/constraints/bsm_top.common.sdc
+mode_sdc = $(filter-out $(flow_sdc_$(1)),$(wildcard $(PROJECT_DIR)/constraints/$(1).*.sdc))
+
 define stage_rule
 $(BUILD_DIR)/$(1)/$(basename $(2)).inputs: $(4) scripts/$(3).tcl scripts/common.tcl \
-		$(wildcard $(PROJECT_DIR)/constraints/$(1).*.sdc) $(if $(filter bsm_top,$(1)),$(LANE_VIEWS)) FORCE
+		$(flow_sdc_$(1)) $(if $(filter bsm_top,$(1)),$(LANE_VIEWS)) FORCE
 	$$(stamp)
 
 $(BUILD_DIR)/$(1)/$(2): $(BUILD_DIR)/$(1)/$(basename $(2)).inputs
@@ -163,9 +173,9 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.inputs
 	cd $(PROJECT_DIR) && LEVEL=$(1) $(KLAYOUT) -zz -r $(CURDIR)/scripts/stream.py > $(BUILD_DIR)/$(1)/stream.log 2>&1 \
 		|| { tail $(BUILD_DIR)/$(1)/stream.log; exit 1; }
 
-$(call stage_rule,$(1),3_place.%.timing.txt,timing,$(BUILD_DIR)/$(1)/3_place.odb,MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.$$*)
-$(call stage_rule,$(1),6_final.%.slow.timing.txt,timing,$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef,STAGE=6_final VIEW_CORNER=slow MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.6_final.$$*.slow)
-$(call stage_rule,$(1),6_final.%.fast.timing.txt,timing,$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef,STAGE=6_final VIEW_CORNER=fast MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.6_final.$$*.fast)
+$(call stage_rule,$(1),3_place.%.timing.txt,timing,$(BUILD_DIR)/$(1)/3_place.odb $(call mode_sdc,$(1)),MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.$$*)
+$(call stage_rule,$(1),6_final.%.slow.timing.txt,timing,$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef $(call mode_sdc,$(1)),STAGE=6_final VIEW_CORNER=slow MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.6_final.$$*.slow)
+$(call stage_rule,$(1),6_final.%.fast.timing.txt,timing,$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef $(call mode_sdc,$(1)),STAGE=6_final VIEW_CORNER=fast MODE=$$* MODE_SDC=$(MODE_SDC_DIR)/$(1).$$*.sdc,.6_final.$$*.fast)
 $(call stage_rule,$(1),congestion.log,congestion,$(BUILD_DIR)/$(1)/3_place.odb)
 
 $(PROJECT_DIR)/doc/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/3_place.odb scripts/picture.tcl scripts/picture.py

@@ -20,6 +20,9 @@ export ASAP7_USE_VT   = LVT SLVT
 export CORNER         = WC
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# Keep the RTL's state encoding, and map register arrays to flops before the
+# memory passes can widen their words, so that every flop keeps its RTL name.
+export SYNTH_ARGS     = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/bsm_top/synth_names.tcl
 # Flat names keep the RTL hierarchy with "/", as the constraints name them.
 export SYNTH_HIER_SEPARATOR = /

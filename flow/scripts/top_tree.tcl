@@ -12,6 +12,28 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
+# SCAN OUTPUT BUFFERS
+# A scan_out port that was tied when the ports were buffered is joined to its
+# lane's scan_out pin directly by the stitching. It gets a buffer at the port.
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set buffered 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
+    }
+  }
+  if { !$buffered } {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 1.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+      -location [list $x $y] -buffer_name [string map {[ _ ] _} [$bterm getName]]buffer_
+  }
+}
+
 # Creates a clock buffer at x y (um) on an input net and returns its output
 # net.
 proc clock_buffer { name input x y { master BUFx16f_ASAP7_75t_SL } } {
