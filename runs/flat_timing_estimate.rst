@@ -107,3 +107,20 @@ The worst paths then run from ``srch0_pix_ready`` into lane 0's row issue and st
 Without routed inputs, ``make flat-timing`` stops with exit code 2 (``cannot read build/flow/bsm_top/6_final.v``).
 The clock limits come from ``signoff/targets.toml``.
 No routed run, no comparison with sign-off's level reports and no flat hold with a built tree have been made.
+
+First routed top
+----------------
+
+``make flat-timing`` on the final netlists and SPEF of commit 4e2993d (the first routed top and the routed lane) agreed with the top's own sign-off run in every mode and corner (change 0.0) except scan_shift setup, where the flat run reads the lanes' inner paths too.
+It failed, as the levels do, on setup in func_hi (-104.8 ps) and func_lo (-6.5 ps), on hold at both corners, and on the clock figures:
+
+.. code-block:: text
+
+   func_hi SS insertion from pll_hi_clk (65122 regs)         780.7        595 FAIL
+     latest at scan_lockup_8_15/CLK
+   func_hi SS core register skew                             172.4        100 FAIL
+   func_hi SS cfg_clk insertion (390 regs)                   444.2        420 FAIL
+   func_hi FF insertion from pll_hi_clk (65122 regs)         537.3        595 PASS
+   func_hi FF core register skew                             128.3        100 FAIL
+
+The latest core clock arrives at a lockup latch that sits under its lane's scan_in pin, one long clock wire from its leaf; the script counts lockup latches among the core registers.

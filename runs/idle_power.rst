@@ -83,3 +83,16 @@ Three things in the tools needed handling, all in the scripts:
 
 Not yet measured: the final netlists with extracted parasitics and the clock tree, which will raise idle power most.
 Each power model takes about 20 minutes to build on 4 threads, and the full-load run about 3 minutes.
+
+Final netlists
+--------------
+
+``make idle-power`` on the final netlists of commit 4e2993d (the first routed top, with the routed lane), with both levels' extracted parasitics and the built clock trees, annotated every pin (1,120,693 of 1,120,693 in the idle run) and passed:
+
+.. code-block:: text
+
+   standard cells: full load 1.168680e-01 W, idle 9.889500e-03 W, ratio 0.0846 (limit 0.1500)
+   IDLE POWER PASS
+
+In the idle run the clock network takes 5.2 mW, the flops 3.8 mW and the logic 0.9 mW of the standard cells' 9.9 mW.
+The run took about 95 minutes, almost all of it in the two Verilator builds, while other jobs shared the machine.
