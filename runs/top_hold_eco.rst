@@ -1,0 +1,88 @@
+Top routed on the ECO'd lane, and the top's hold ECO
+=====================================================
+
+The top of runs/top_sram_clocks.rst was routed to the end (build/flow/bsm_top, scripts of commit b31490a at 8 threads), and a hold ECO stage was written for it on the routed database (``make -C flow TOP_ECO=hold``, flow/scripts/top_eco.tcl).
+
+Routed top before the ECO
+-------------------------
+
+Detailed routing ended with 0 violations and 0 antenna violations.
+The sign-off timing groups were run on its final database (``signoff run signoff/bsm_top.toml --only timing``, build/signoff/bsm_top_routed, SIGNOFF PARTIAL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top of fe49345
+     - routed top, before the ECO
+   * - setup, func_hi SS
+     - -132.8 ps, 573 endpoints, TNS -22.4 ns
+     - -117.6 ps, 430 endpoints, TNS -11.3 ns
+   * - setup, func_lo SS
+     - -44.9 ps, 4 endpoints
+     - -23.6 ps, 3 endpoints (m_axi_rid into the read FIFO's entry gates)
+   * - hold, func_hi FF
+     - -61.5 ps, 1,077 endpoints
+     - -63.5 ps, 929 endpoints, TNS -12.7 ns
+   * - hold, func_hi SS
+     - -11.4 ps, 24 endpoints
+     - -70.1 ps, 10 endpoints (scan links into bank 1's read register)
+   * - slew over 320 ps at SS
+     - 288 pins, worst 987 ps
+     - 140 pins, worst 441.6 ps
+   * - clock slew over 60 ps at TT
+     - 72 pins, worst 137.9 ps
+     - 68 pins, worst 145.9 ps (crossbar lane 1 data registers)
+   * - core_clk port-register skew, func_hi SS
+     - 60.7 ps (limit 44.4)
+     - 74.2 ps, 20 of 897 in u_queue3 and u_queue4
+
+The worst setup path runs from the context SRAM, which is clocked 108 ps after the grant registers that capture its read data, through the lookup into the queues' read pointers.
+The worst path of the previous top, from srch3_req_valid into u_queue3's entry clock gates, carried four hold cells (HB4xp67, 264 ps at SS) on the input net that also feeds the queue's registers.
+
+Cause of a false start
+----------------------
+
+The first ECO sessions read 100.1 ps of hold at FF where sign-off read 63.5 ps, at lane outputs into the grant's credit registers.
+The routed database still has nets named like the trunk buffers that drive them, which the final stage renames, and the SPEF reader took those nets' nodes for the buffers' pins.
+The lane clock pins then arrived 148 ps early (137 ps at lane 6 against 285.5 ps at sign-off).
+Every session of the ECO now renames those nets first, and its figures then equal sign-off's: SS setup -117.62 ps and hold -70.06 ps, FF hold -63.51 ps.
+A second guess, missing via resistance, was wrong: sign-off's extraction with cut resistances set writes the same SPEF as the flow's, byte for byte after the header.
+
+The ECO stage
+-------------
+
+The stage runs in three sessions of one corner each, since OpenSTA mixes the generated clocks' source latencies when two corners are loaded:
+
+- extract: the routed database's SPEF;
+- measure, at SS: the hold cells (holdN) on paths that miss setup, which are made plain BUFx2 buffers in memory, and then the setup slack of every endpoint within 300 ps and the hold slack of every endpoint under 2 ps;
+- edit, at FF: the same swaps, then delay cells in front of each endpoint under 2 ps of hold at FF or SS, up to three in a chain, until it reaches 6 ps at FF and an estimated 6 ps at SS. The SS setup that a cell costs is estimated as 2.7 times the hold it adds at FF (2.3 to 2.65 was seen), and no cell may leave an estimated 5 ps. New and swapped cells are legalized with every other cell locked, the fill goes back where it fits, and detailed routing finishes the changed nets and their neighbours.
+
+A first version swapped the hold cells but took the setup slack from before the swaps, so ten queue registers behind the swapped input chains had no room for a delay cell and missed hold by up to 33.4 ps.
+Measuring after the swaps left two endpoints without a cell.
+
+.. code-block:: text
+
+   top_eco.measure.log
+   eco: routed database at SS, worst setup -117.62 ps, worst hold -70.06 ps
+   eco: 7794 endpoints within 300.0 ps of setup, 21 under 2.0 ps of hold, 22 hold cells on failing setup paths
+   top_eco.log
+   eco: routed database at FF, worst hold -63.51 ps
+   eco: 1045 endpoints under 2.0 ps of hold slack at FF or SS
+   eco: 2 endpoints left without a delay cell, 1 short of 6.0 ps at FF or SS
+   eco: delay cells BUFx2_ASAP7_75t_L 312 HB4xp67_ASAP7_75t_L 291 HB3xp67_ASAP7_75t_L 239 HB2xp67_ASAP7_75t_L 257 HB1xp67_ASAP7_75t_L 52
+   eco: delay cells in, unrouted, worst hold at FF -21.61 ps
+
+The endpoints left are bank 6's ce_in (hold -19.7 ps, setup 13.0 ps) and we_in (one cell, -21.6 ps), and the tag SRAM's addr_in[6] (hold -1.8 ps, setup -18.0 ps), where the SRAM's setup and hold windows overlap at its late clock.
+
+The first routed ECO stopped in detailed routing with DRT-1231 (no access point) at u_miss_table/g_fields[6].tile_y_q[2]'s SI pin, a net that the ECO had not touched, as on the lane.
+That pin's net is now routed again by the stage (flow/bsm_top/eco_reroute_pins.txt), and the stage was run again.
+
+Not done or not checked
+-----------------------
+
+- At the commit that added this record, the second routed ECO had not ended, so there are no sign-off figures after the ECO, and ``TOP_ECO`` stays ``none`` by default.
+- The swaps help only the clock gates' enables behind the search inputs. The worst setup path has no hold cell, so the ECO does not move setup's worst slack.
+- The SS setup cost of a delay cell is estimated from its FF hold gain, with setup slack capped at 300 ps, and the SS hold gain as twice the FF gain. Sign-off reads the result; the stage does not.
+- The scan_shift mode is not read by the stage. Its hold misses before the ECO were on the same endpoints as func_hi's.
+- The whole sign-off run (drc, lvs, levels and the function checks) was not made on this routed top, nor flat timing, scan shift, idle power or the clock-switch test on its netlists.
