@@ -407,25 +407,34 @@ check_placement
 
 # ROUTE
 # The router keeps the wires of untouched nets, and stops with DRT-1231 where
-# it cannot match an old wire to its pin's access points. The signal nets of
-# the cells that abut a new cell are routed again, and so are the nets of the
-# pins that ECO_REROUTE_FILE lists, one a line, from such a stop. Clock nets
-# keep their wires, to keep the tree's arrivals.
+# it cannot match an old wire to its pin's access points. On the top it
+# stopped so at scan pins of registers that got no delay cell, so the signal nets of
+# every cell within a row and 1 um of a new or swapped cell are routed again,
+# and so are the nets of the pins that ECO_REROUTE_FILE lists, one a line,
+# from such a stop. Clock nets keep their wires, to keep the tree's arrivals.
 set moved {}
-set edges {}
+set halo [expr {[$block micronsToDbu 1.0]}]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set rows {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
     set box [$inst getBBox]
-    dict lappend edges "[$box yMin] [$box xMin]" $inst
-    dict lappend edges "[$box yMin] [$box xMax]" $inst
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
 set neighbours 0
 foreach inst [concat $inserted $swapped] {
   set box [$inst getBBox]
-  foreach edge [list "[$box yMin] [$box xMin]" "[$box yMin] [$box xMax]"] {
-    foreach other [dict get $edges $edge] {
-      if { $other eq $inst } {
+  set left [expr {[$box xMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if { ![dict exists $rows $y] } {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry start end other
+      if { $other eq $inst || $end < $left || $start > $right } {
         continue
       }
       foreach iterm [$other getITerms] {
@@ -441,7 +450,7 @@ foreach inst [concat $inserted $swapped] {
     }
   }
 }
-puts "eco: $neighbours nets of abutting cells"
+puts "eco: $neighbours nets of cells within a row and 1 um of a new or swapped cell"
 set reroute_pins {}
 if { [info exists ::env(ECO_REROUTE_FILE)] } {
   set file [open $::env(ECO_REROUTE_FILE)]
