@@ -37,7 +37,7 @@ LANE_ECO ?= hold
 routed_bsm_lane := $(if $(filter hold,$(LANE_ECO)),5_3_eco,5_2_route)
 # The top's final stage reads its routed database, or with TOP_ECO=hold the
 # hold ECO made on it (flow/scripts/top_eco.tcl).
-TOP_ECO ?= none
+TOP_ECO ?= hold
 routed_bsm_top := $(if $(filter hold,$(TOP_ECO)),5_3_eco,5_2_route)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -41,3 +41,4 @@ top_clock_taps_3,bsm_top,global route,-120.4,-23383,-3.2,0,not run,97934
 lane_hold_eco,bsm_lane,hold ECO stage on the routed database (59 cells),7.1,0,1.3,not run,0,5368
 top_clock_taps_3,bsm_top,final (sign-off timing; 3 router markers),-132.2,-28380,-123.8,169,3,not recorded
 top_sram_clocks,bsm_top,final before the hold ECO (sign-off timing groups; 0 router violations),-117.6,-11270,-63.5,0,not run,not recorded
+top_hold_eco,bsm_top,hold ECO stage on the routed database (1151 cells; sign-off slack groups; 0 router violations),-117.5,-10760,-21.3,0,not run,not recorded

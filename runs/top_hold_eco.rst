@@ -77,12 +77,56 @@ The endpoints left are bank 6's ce_in (hold -19.7 ps, setup 13.0 ps) and we_in (
 
 The first routed ECO stopped in detailed routing with DRT-1231 (no access point) at u_miss_table/g_fields[6].tile_y_q[2]'s SI pin, a net that the ECO had not touched, as on the lane.
 That pin's net is now routed again by the stage (flow/bsm_top/eco_reroute_pins.txt), and the stage was run again.
+The second run stopped the same way, an hour in, at u_bank0/hold_data[81]'s SI pin, again a register that got no delay cell.
+The stage now also routes again the nets of every cell within a row and 1 um of a new or swapped cell (5,458 nets, against 1,102 of the abutting cells alone), and that pin's net, so that a third stop is less likely. The router then began its first pass with 12,594 violations, against 4,485.
+
+After the ECO
+-------------
+
+The third routed ECO ended with 0 router violations and 0 antenna violations (5,460 nets and 2,205 of new and swapped cells routed again), and the final stage, the GDS and sign-off's slack and electrical groups ran on it (``signoff run signoff/bsm_top.toml --only slack,electrical``, build/signoff/bsm_top_eco, SIGNOFF PARTIAL). ``TOP_ECO=hold`` is now the flow's default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before the ECO
+     - after the ECO
+   * - hold, func_hi and func_lo FF
+     - -63.5 ps, 929 endpoints, TNS -12.7 ns
+     - -21.3 ps, 20 endpoints, TNS -0.13 ns (pins of the bank 6 and 7 SRAMs)
+   * - hold, scan_shift FF
+     - -63.5 ps, 819 endpoints
+     - -0.5 ps, 1 endpoint (crossbar data into lane 5)
+   * - hold, SS and TT, every mode
+     - -70.1 ps (10) and -64.9 ps (76)
+     - met
+   * - setup, func_hi SS
+     - -117.6 ps, 430 endpoints, TNS -11.3 ns
+     - -117.5 ps, 420 endpoints, TNS -10.8 ns
+   * - setup, func_lo SS
+     - -23.6 ps, 3 endpoints
+     - -27.7 ps, 3 endpoints
+   * - slew over 320 ps, SS
+     - 140 pins
+     - 135 pins
+   * - cells (flow's count, without fill)
+     - 50,871
+     - 52,022
+
+.. code-block:: text
+
+   build/signoff/bsm_top_eco
+   fail hold/func_hi/FF: -0.021329 ns (at least 0), u_miss_table/g_fields[1].channel_q[0]$_DFF_P_/QN to u_bank6/u_sram/u_macro/ce_in; 20 of 20216 endpoints miss, by 0.1341 ns in all
+   fail hold/scan_shift/FF: -0.000458 ns (at least 0), u_crossbar/g_lane[5].data_q[101]$_DFF_P_/QN to u_lane5/xbar_data[101]; 1 of 9490 endpoints miss
+   fail setup/func_hi/SS: -0.11754 ns (at least 0), u_tag_pipeline/compare_channel[1]$_DFF_P_/QN to u_queue1/read_pointer[2]$_SDFFE_PN0P_/D; 420 of 20249 endpoints miss, by 10.76 ns in all
+
+The misses left at FF are the SRAM pins where setup at SS and hold at FF overlap at the banks' late clock, which a delay cell cannot mend, and one crossbar bit that the stage does not read because it judges func_hi only.
+Sign-off reads bank 7's worst pins 14 to 16 ps short. Which of its pins these are, and how the stage's own reading of them compared, was not looked into.
 
 Not done or not checked
 -----------------------
 
-- At the commit that added this record, the second routed ECO had not ended, so there are no sign-off figures after the ECO, and ``TOP_ECO`` stays ``none`` by default.
 - The swaps help only the clock gates' enables behind the search inputs. The worst setup path has no hold cell, so the ECO does not move setup's worst slack.
 - The SS setup cost of a delay cell is estimated from its FF hold gain, with setup slack capped at 300 ps, and the SS hold gain as twice the FF gain. Sign-off reads the result; the stage does not.
 - The scan_shift mode is not read by the stage. Its hold misses before the ECO were on the same endpoints as func_hi's.
-- The whole sign-off run (drc, lvs, levels and the function checks) was not made on this routed top, nor flat timing, scan shift, idle power or the clock-switch test on its netlists.
+- Sign-off's clocks group was read before the ECO only, and the whole sign-off run (drc, lvs, levels and the function checks) was not made on the ECO'd top, nor flat timing, scan shift, idle power or the clock-switch test on its netlists.

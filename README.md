@@ -17,13 +17,13 @@ Not signed off. The RTL is frozen at commit 377542e (doc/plan.rst, RTL freeze).
 Both levels are routed to GDS by `make layout`. The lane's sign-off run passes (runs/lane_hold_eco.rst, Adopted as the lane's default).
 The top was rebuilt with a denser power grid, a synthesis that keeps the RTL's register names and buffered scan outputs (runs/top_rebuild.rst).
 Its whole sign-off run on that database (build/signoff/bsm_top, scripts of commit fe49345, recorded in runs/signoff.csv) passes 22 checks, including drc, lvs, routing, equiv, gatesim, ir and the function checks, and fails slack, electrical and clocks and, through the lane, levels. rtl, ir and record failed in that run only on pending rows that covered nothing, and crossings on an entry that named too few pointer bits. The rows were removed and the entry mended, and an `--only crossings,rtl,ir,electrical` run (build/signoff/bsm_top_confirm) passed crossings, rtl and ir. record wrote the run's figures to runs/signoff.csv and is judged only in a whole run. Every failing item is in signoff/pending.
-Each figure names its run. The top's setup and hold rows come from the top routed by the scripts of commit b31490a on the lane with its hold ECO; the other top rows come from the routed databases built by the scripts of commit fe49345 with the default flow, and were not measured again.
+Each figure names its run. The top's setup and hold rows come from the top routed by the scripts of commit 6182bff on the lane with its hold ECO, with the top's own hold ECO; the other top rows come from the routed databases built by the scripts of commit fe49345 with the default flow, and were not measured again.
 A new clock distribution for the top (`make -C flow TOP_TREE=top_taps`, matched taps and local trees, doc/plan.rst) and a leaf-buffer tree for the lane (`LANE_TREE=lane_leaves`) are in the flow as options and are not signed off: the tap tree beat the default at the tree stage (flat insertion 746.9 ps against 796.4 ps) and lost 22.5 ps of setup at global route. Routed, the tap tree read 908.0 ps flat insertion and -123.8 ps hold at FF, against 784.7 ps and -61.5 ps for the default, because the crossbar's lane 7 data gate has 613 ps of clock slew, so it is not adopted (runs/top_clock_taps.rst, runs/lane_clock_tree_study.rst).
 After a change of machine both levels were built again from the committed files (runs/machine_rebuild.rst): the lane's views and its sign-off figures came out identical, and the top repeated through hold repair, but its global route did not repeat exactly (-114.1 ps against -97.9 ps in func_hi at SS), so the fe49345 top's routed figures in the table were not reproduced.
 The lane signs off: with its hold ECO stage, now the flow's default (`LANE_ECO=hold`), its whole run with `--record` ends in SIGNOFF PASS (build/signoff/bsm_lane, hold +1.3 ps at FF, setup +7.1 ps, runs/lane_hold_eco.rst).
 The top was built again on that lane's views, with SRAM clock drivers of their own, hold repair at FF after global route and design-rule repair with the test pins free (runs/top_sram_clocks.rst), and routed with 0 violations.
-Sign-off's timing groups on that routed top (build/signoff/bsm_top_routed, SIGNOFF PARTIAL, scripts of commit b31490a) read setup -117.6 ps in func_hi on 430 endpoints, hold -63.5 ps at FF on 929 endpoints and -70.1 ps at SS on 10, 140 slew misses, clock slew 145.9 ps and port-register skew 74.2 ps (runs/top_hold_eco.rst); these are the figures in signoff/pending.
-A hold ECO stage for the top on its routed database (`make -C flow TOP_ECO=hold`) is in the flow and not yet the default: it puts 1,151 delay cells in front of 1,043 endpoints and leaves three SRAM pins whose setup and hold windows overlap (runs/top_hold_eco.rst). Its routed result had not been measured at the commit that added it.
+Sign-off's timing groups on that routed top (build/signoff/bsm_top_routed, SIGNOFF PARTIAL, scripts of commit b31490a) read setup -117.6 ps in func_hi on 430 endpoints, hold -63.5 ps at FF on 929 endpoints and -70.1 ps at SS on 10, 140 slew misses, clock slew 145.9 ps and port-register skew 74.2 ps (runs/top_hold_eco.rst).
+The top's hold ECO stage on the routed database (`make -C flow TOP_ECO=hold`, now the default) puts 1,151 delay cells in front of 1,043 endpoints. After it, sign-off's slack and electrical groups (build/signoff/bsm_top_eco, scripts of commit 6182bff) read hold met at SS and TT in every mode, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7 and -0.5 ps on one crossbar bit in scan_shift, setup -117.5 ps in func_hi on 420 endpoints and -27.7 ps in func_lo, and 135 slew misses at SS (runs/top_hold_eco.rst). The clocks group was read before the ECO only, and the whole run was not made on the ECO'd top.
 The hand-off views of those databases are in views/ (`make views`, runs/handoff_views.rst), and their SDC check misses by 0.17 to 0.67 ps on the reference register (listed).
 The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
@@ -38,8 +38,8 @@ The locked limits leave clock insertion, skew, idle power, SLVT share, utilizati
 | lane hold, every mode at FF | no negative slack | +1.3 ps with the hold ECO stage (-7.1 ps without it) | build/signoff/bsm_lane, runs/lane_hold_eco.rst |
 | lane DRC, LVS, routing | clean | DRC 0 (36 of 98 windows), LVS pass, 0 router violations | runs/lane_signoff.rst |
 | top DRC, LVS, routing | clean | drc, lvs and routing pass, 0 router violations | build/signoff/bsm_top, runs/top_rebuild.rst |
-| top setup after routing | no negative slack | -117.6 ps func_hi (430 endpoints), -23.6 ps func_lo (3) at SS, before the top's hold ECO (misses, listed) | build/signoff/bsm_top_routed (`--only timing`), runs/top_hold_eco.rst |
-| top hold after routing | no negative slack | -70.1 ps SS (10), -64.9 ps TT (76), -63.5 ps FF (929) in every mode, before the top's hold ECO (misses, listed) | build/signoff/bsm_top_routed (`--only timing`), runs/top_hold_eco.rst |
+| top setup after routing | no negative slack | -117.5 ps func_hi (420 endpoints), -27.7 ps func_lo (3) at SS, with the top's hold ECO (misses, listed) | build/signoff/bsm_top_eco (`--only slack,electrical`), runs/top_hold_eco.rst |
+| top hold after routing | no negative slack | with the top's hold ECO: met at SS and TT in every mode; FF -21.3 ps on 20 endpoints (func), -0.5 ps on 1 (scan_shift); before it -63.5 ps on 929 at FF (misses, listed) | build/signoff/bsm_top_eco (`--only slack,electrical`), build/signoff/bsm_top_routed, runs/top_hold_eco.rst |
 | core-clock skew | at most 100 ps | 194.7 ps at SS, 161.7 ps at FF, flat over both levels (miss, listed) | `make flat-timing` on the rebuilt top, runs/top_rebuild.rst |
 | insertion from either PLL pin | at most 595 ps | 784.7 ps at SS (latest at a crossbar register of lane 7), 551.5 ps at FF (miss, listed) | `make flat-timing` on the rebuilt top |
 | cfg_clk insertion | at most 420 ps | 491.8 ps at SS, 335.1 ps at FF (miss, listed) | `make flat-timing` on the rebuilt top |
@@ -56,9 +56,9 @@ The locked limits leave clock insertion, skew, idle power, SLVT share, utilizati
 
 Open items:
 
-- Top setup, on the routed top before its hold ECO: -117.6 ps in func_hi at SS on 430 endpoints (TNS -11.3 ns), worst from the context SRAM, which is clocked 108 ps after the registers that capture its read data, through the lookup into the queues' read pointers; func_lo -23.6 ps from m_axi_rid into the read FIFO's entry gates.
-- Top hold, on the routed top before its hold ECO: -63.5 ps at FF on 929 endpoints and -70.1 ps at SS on 10, worst on scan links into bank 1's read register, then bank write data and crossbar data into the lanes. The ECO stage leaves bank 6's ce_in and we_in and the tag SRAM's addr_in[6], where setup and hold overlap at the SRAM's late clock.
-- Top slew misses (140 pins at SS, worst 441.6 ps; at TT and FF on the banks' read data into their read registers), core_clk port-register skew up to 74.2 ps in u_queue3 (limit 44.4 ps), clock slew up to 145.9 ps at crossbar lane 1's data registers (limit 60 ps).
+- Top setup with the hold ECO: -117.5 ps in func_hi at SS on 420 endpoints (TNS -10.8 ns), worst from the context SRAM, which is clocked 108 ps after the registers that capture its read data, through the lookup into the queues' read pointers; func_lo -27.7 ps from m_axi_rid into the read FIFO's entry gates.
+- Top hold with the hold ECO: -21.3 ps at FF on 20 pins of the bank 6 and 7 SRAMs (bank 6's ce_in had no setup room at SS for a delay cell), and -0.5 ps on one crossbar bit in scan_shift, a mode that the ECO stage does not read.
+- Top slew misses (135 pins at SS after the ECO, worst 442.5 ps; at TT and FF on the banks' read data into their read registers), core_clk port-register skew up to 74.2 ps in u_queue3 (limit 44.4 ps), clock slew up to 145.9 ps at crossbar lane 1's data registers (limit 60 ps).
 - Clock tree: flat over both levels at SS, insertion reaches 784.7 ps (limit 595), core-register skew 194.7 ps (limit 100) and cfg_clk insertion 491.8 ps (limit 420). Flat hold at FF is 6.7 ps worse than the top's own run, inside the lanes.
 - The top's whole sign-off run has not been made on the top built on the lane with the hold ECO, so its levels check, drc, lvs and the function checks were not run on it; the pending row for levels is removed, since the lane's own run passes.
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
