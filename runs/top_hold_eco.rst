@@ -129,4 +129,5 @@ Not done or not checked
 - The swaps help only the clock gates' enables behind the search inputs. The worst setup path has no hold cell, so the ECO does not move setup's worst slack.
 - The SS setup cost of a delay cell is estimated from its FF hold gain, with setup slack capped at 300 ps, and the SS hold gain as twice the FF gain. Sign-off reads the result; the stage does not.
 - The scan_shift mode is not read by the stage. Its hold misses before the ECO were on the same endpoints as func_hi's.
-- Sign-off's clocks group was read before the ECO only, and the whole sign-off run (drc, lvs, levels and the function checks) was not made on the ECO'd top, nor flat timing, scan shift, idle power or the clock-switch test on its netlists.
+- The whole run with ``--record`` on the ECO'd top (build/signoff/bsm_top, 8e46554 with the views rebuilt) ends in SIGNOFF FAIL: 26 checks pass, including drc on 397 of 1,984 windows, lvs, routing, levels and the function checks; ir fails at 2.04% on VDD at the SRAM clock buffer sram_clock_8 (limit 2%, 1.76% on the fe49345 top), now a pending row; slack, clocks (port skew 76.8 ps, clock slew 147.3 ps) and electrical are open.
+- Scan shift (16 of 16 top chains), SLVT share (8.2%) and the final floorplan check (52.6%) pass on its netlists. Flat timing, idle power and the clock-switch test were not run on them.

@@ -23,7 +23,7 @@ After a change of machine both levels were built again from the committed files 
 The lane signs off: with its hold ECO stage, now the flow's default (`LANE_ECO=hold`), its whole run with `--record` ends in SIGNOFF PASS (build/signoff/bsm_lane, hold +1.3 ps at FF, setup +7.1 ps, runs/lane_hold_eco.rst).
 The top was built again on that lane's views, with SRAM clock drivers of their own, hold repair at FF after global route and design-rule repair with the test pins free (runs/top_sram_clocks.rst), and routed with 0 violations.
 Sign-off's timing groups on that routed top (build/signoff/bsm_top_routed, SIGNOFF PARTIAL, scripts of commit b31490a) read setup -117.6 ps in func_hi on 430 endpoints, hold -63.5 ps at FF on 929 endpoints and -70.1 ps at SS on 10, 140 slew misses, clock slew 145.9 ps and port-register skew 74.2 ps (runs/top_hold_eco.rst).
-The top's hold ECO stage on the routed database (`make -C flow TOP_ECO=hold`, now the default) puts 1,151 delay cells in front of 1,043 endpoints. After it, sign-off's slack and electrical groups (build/signoff/bsm_top_eco, scripts of commit 6182bff) read hold met at SS and TT in every mode, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7 and -0.5 ps on one crossbar bit in scan_shift, setup -117.5 ps in func_hi on 420 endpoints and -27.7 ps in func_lo, and 135 slew misses at SS (runs/top_hold_eco.rst). The clocks group was read before the ECO only, and the whole run was not made on the ECO'd top.
+The top's hold ECO stage on the routed database (`make -C flow TOP_ECO=hold`, now the default) puts 1,151 delay cells in front of 1,043 endpoints. After it, sign-off's slack and electrical groups (build/signoff/bsm_top_eco, scripts of commit 6182bff) read hold met at SS and TT in every mode, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7 and -0.5 ps on one crossbar bit in scan_shift, setup -117.5 ps in func_hi on 420 endpoints and -27.7 ps in func_lo, and 135 slew misses at SS (runs/top_hold_eco.rst). The top's whole run with `--record` on that database (build/signoff/bsm_top, scripts of commit 8e46554) ends in SIGNOFF FAIL: 26 checks pass, among them drc (397 of 1,984 windows), lvs, routing, levels, gatesim, equiv, crossings, bench, coverage and mutants; ir fails at 2.04% on VDD, a miss that had no pending row when the run started and now has one; slack, clocks and electrical are open on their pending rows (port skew 76.8 ps, clock slew 147.3 ps).
 The hand-off views of those databases are in views/ (`make views`, runs/handoff_views.rst), and their SDC check misses by 0.17 to 0.67 ps on the reference register (listed).
 The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
@@ -44,23 +44,24 @@ The locked limits leave clock insertion, skew, idle power, SLVT share, utilizati
 | insertion from either PLL pin | at most 595 ps | 784.7 ps at SS (latest at a crossbar register of lane 7), 551.5 ps at FF (miss, listed) | `make flat-timing` on the rebuilt top |
 | cfg_clk insertion | at most 420 ps | 491.8 ps at SS, 335.1 ps at FF (miss, listed) | `make flat-timing` on the rebuilt top |
 | idle power | at most 15% of func_hi full load | 8.7% (10.2 mW against 117.6 mW of standard cells, final netlists) | `make idle-power` on the rebuilt top, runs/top_rebuild.rst |
-| SLVT share | at most 28% of instances | 8.3% with eight lanes (top 10.5%, lane 7.8%) | `make slvt` on the rebuilt top |
+| SLVT share | at most 28% of instances | 8.2% with eight lanes (top 10.2%, lane 7.8%) | `make slvt` on the top with its hold ECO |
 | lane utilization | 58% at start | 57.9% at start, 66.9% final | `make final-floorplan-check` |
-| top utilization | 52% at start | 51.7% at start, 52.5% final | `make final-floorplan-check` on the rebuilt top |
+| top utilization | 52% at start | 51.7% at start, 52.6% final | `make final-floorplan-check` on the top with its hold ECO |
 | channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` |
 | die area | top at most 191,100 um2, lane at most 8,390 um2 (locked goals) | top 191,073 um2 (614.304 x 311.040 um), lane 8,387.6 um2 (60.912 x 137.700 um) | outlines at RTL freeze, doc/plan.rst |
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
-| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 1.76% VDD, 1.53% VSS | runs/lane_signoff.rst, build/signoff/bsm_top, runs/top_power_grid.rst |
-| scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the rebuilt top, runs/scan_shift.rst |
+| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 2.04% VDD at an SRAM clock buffer with the hold ECO (miss, listed; 1.76% on the fe49345 top) | runs/lane_signoff.rst, build/signoff/bsm_top, runs/top_power_grid.rst |
+| scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the top with its hold ECO, runs/scan_shift.rst |
 | clock switch | no pixel lost, no phase under 0.443 ns | pass without cell delays: 20 switches on the fe49345 top's final netlists (shortest phase 0.444 ns, 0 errors), and 80 switches a seed on seeds 1 to 3 on routed netlists of RTL 377542e whose top database is not recorded; static mux phases and the mux alone with SDF delays pass at SS and FF | `make clock-switch`, runs/clock_switch.rst, runs/top_rebuild.rst |
 
 Open items:
 
 - Top setup with the hold ECO: -117.5 ps in func_hi at SS on 420 endpoints (TNS -10.8 ns), worst from the context SRAM, which is clocked 108 ps after the registers that capture its read data, through the lookup into the queues' read pointers; func_lo -27.7 ps from m_axi_rid into the read FIFO's entry gates.
 - Top hold with the hold ECO: -21.3 ps at FF on 20 pins of the bank 6 and 7 SRAMs (bank 6's ce_in had no setup room at SS for a delay cell), and -0.5 ps on one crossbar bit in scan_shift, a mode that the ECO stage does not read.
-- Top slew misses (135 pins at SS after the ECO, worst 442.5 ps; at TT and FF on the banks' read data into their read registers), core_clk port-register skew up to 74.2 ps in u_queue3 (limit 44.4 ps), clock slew up to 145.9 ps at crossbar lane 1's data registers (limit 60 ps).
+- Top slew misses (135 pins at SS after the ECO, worst 442.5 ps; at TT and FF on the banks' read data into their read registers), core_clk port-register skew up to 76.8 ps in u_queue3 (limit 44.4 ps), clock slew up to 147.3 ps at crossbar lane 1's data registers (limit 60 ps).
+- Static IR drop on VDD reads 2.04% (limit 2%) at the SRAM clock buffer sram_clock_8 in the top's whole run, a new miss of the SRAM clock drivers.
 - Clock tree: flat over both levels at SS, insertion reaches 784.7 ps (limit 595), core-register skew 194.7 ps (limit 100) and cfg_clk insertion 491.8 ps (limit 420). Flat hold at FF is 6.7 ps worse than the top's own run, inside the lanes.
-- The top's whole sign-off run has not been made on the top built on the lane with the hold ECO, so its levels check, drc, lvs and the function checks were not run on it; the pending row for levels is removed, since the lane's own run passes.
+- Flat timing, idle power and the clock-switch test were not run again on the top with its hold ECO; their rows still give the fe49345 top's figures.
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
 - The lane's tree read 223.6 ps of clock latency at SS in the lane's sign-off run before the hold ECO (235 to 272 ps before routing), inside the plan's 250 ps for the lane segment but above the 165 ps first planned (runs/lane_clock_tree.rst). Its cause is three buffer levels under each row gate; the leaf-buffer stage reads 209 ps latest at placement but is not routed (runs/lane_clock_tree_study.rst). The budget check in constraints/budgets.tcl still holds the lane segment to 165 ps.
 - The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` differs by 0.17 to 0.67 ps in 7 of 12 cases (runs/handoff_views.rst).
