@@ -72,6 +72,84 @@ proc read_slacks { file_name } {
   return $slacks
 }
 
+# Cells by the name that the timer prints: a register's name with brackets
+# matches only with them escaped.
+proc cell_by_name { name } {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if { $cell eq "" } {
+    set cell [get_cells -quiet $name]
+  }
+  if { [llength $cell] != 1 } {
+    error "cell $name matches [llength $cell] cells"
+  }
+  return $cell
+}
+
+# THRESHOLD VOLTAGE SWAPS
+# A cell of one threshold voltage has the same outline and pins as its twins
+# of the others, so a swap needs no placement or routing. On every path with
+# less than vt_margin ps of setup slack at SS, each data cell from the
+# startpoint to the endpoint, registers included, takes the fastest flavour,
+# in rounds, since a swap frees other paths. Clock cells, whose outputs carry
+# a clock, and delay cells stay as they are. The FF hold that the swaps cost
+# is repaired by the hold step below, which reads the timing after them.
+# The measure step swaps before it makes the hold cells on failing paths
+# plain buffers, and hold cells are not swapped, so the two sets do not meet.
+set vt_margin 5.0
+set vt_rounds 4
+proc vt_swap_candidates { margin } {
+  set fastest [lindex $::vt_tags end]
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set start [get_full_name [get_property $path startpoint]]
+    set started 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set pin_name [get_full_name $pin]
+      if { !$started } {
+        if { $pin_name ne $start } {
+          continue
+        }
+        set started 1
+      }
+      if { [llength [get_ports -quiet $pin_name]] } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if { [dict exists $found $name] } {
+        continue
+      }
+      if { ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> base flavour] } {
+        continue
+      }
+      if { $flavour eq $fastest || [regexp {^HB} $base] || [regexp {^hold[0-9]+$} $name] } {
+        continue
+      }
+      dict set found $name [list $cell ${base}_ASAP7_75t_$fastest]
+    }
+  }
+  # The clocks at a pin are read only once every path is expanded: reading
+  # them brings the timer's clock arrivals up to date, after which the paths
+  # found before can no longer be expanded (a segmentation fault in
+  # PathExpanded::expand).
+  set data {}
+  dict for {name entry} $found {
+    lassign $entry cell master
+    set clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if { [llength [get_property $output clocks]] } {
+        set clock 1
+      }
+    }
+    if { !$clock } {
+      dict set data $name $master
+    }
+  }
+  return $data
+}
+
 set hold_select 2.0
 if { [info exists ::env(ECO_HOLD_SELECT)] } {
   set hold_select $::env(ECO_HOLD_SELECT)
@@ -89,6 +167,25 @@ if { $::env(ECO_STEP) eq "measure" } {
   if { $corner ne "slow" } {
     error "the measure step runs at the slow corner"
   }
+  puts [format "eco: routed database at SS, worst setup %.2f ps, worst hold %.2f ps" [worst_slack max] [worst_slack min]]
+  set vt_swaps {}
+  for {set round 1} {$round <= $vt_rounds} {incr round} {
+    set found [vt_swap_candidates $vt_margin]
+    dict for {name master} $found {
+      replace_cell [cell_by_name $name] [lindex [get_lib_cells */$master] 0]
+      dict set vt_swaps $name $master
+    }
+    puts [format "eco: threshold voltage round %d, %d cells swapped, worst setup %.2f ps" $round \
+      [dict size $found] [worst_slack max]]
+    if { [dict size $found] == 0 } {
+      break
+    }
+  }
+  set file [open $build/5_3_eco.vt_swaps.txt w]
+  dict for {name master} $vt_swaps {
+    puts $file [list $name $master]
+  }
+  close $file
   set relocated {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
                   -slack_max 0] {
@@ -98,8 +195,6 @@ if { $::env(ECO_STEP) eq "measure" } {
       }
     }
   }
-  puts [format "eco: routed database at SS, worst setup %.2f ps, worst hold %.2f ps" [worst_slack max] [worst_slack min]]
-
   # The edit session makes the same swaps, so the figures that it works from
   # are read after them.
   set fast_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_[lindex $vt_tags 0]] 0]
@@ -121,6 +216,7 @@ if { $::env(ECO_STEP) eq "measure" } {
   write_slacks $build/5_3_eco.relocated.txt $relocated
   puts [format "eco: hold cells swapped at SS, worst setup %.2f ps, worst hold %.2f ps" [worst_slack max] [worst_slack min]]
   puts "eco: [dict size $setup] endpoints within $setup_horizon ps of setup, [dict size $hold] under $hold_select ps of hold, [dict size $relocated] hold cells on failing setup paths"
+  puts "eco: [dict size $vt_swaps] cells swapped to the fastest threshold voltage"
   exit
 }
 
@@ -130,6 +226,7 @@ if { $corner ne "fast" } {
 set setup [read_slacks $build/5_3_eco.setup_slow.txt]
 set hold_slow [read_slacks $build/5_3_eco.hold_slow.txt]
 set relocated [read_slacks $build/5_3_eco.relocated.txt]
+set vt_swaps [read_slacks $build/5_3_eco.vt_swaps.txt]
 puts [format "eco: routed database at FF, worst hold %.2f ps" [worst_slack min]]
 
 # EDIT
@@ -173,6 +270,84 @@ foreach name [dict keys $relocated] {
 }
 puts [format "eco: %d hold cells on failing setup paths made plain buffers, worst hold at FF %.2f ps" \
   [dict size $relocated] [worst_slack min]]
+set vt_swapped {}
+dict for {name master} $vt_swaps {
+  set cell [cell_by_name $name]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  lappend vt_swapped [sta::sta_to_db_inst $cell]
+}
+puts [format "eco: %d cells swapped to the fastest threshold voltage, worst hold at FF %.2f ps" \
+  [dict size $vt_swaps] [worst_slack min]]
+
+# SRAM CLOCK DRIVERS
+# The tree stage put each SRAM's clock driver beside the SRAM's clock pin.
+# Where that is the end of a short row between two SRAMs, the rail feeds the
+# driver over up to 11 um from the one via stack of the row, and sign-off's
+# static drop read 2.04% at such a driver (runs/top_hold_eco.rst). A driver
+# more than ir_reach um from the nearest via on its supply rail moves beside
+# that via, on its own row, and its nets are routed again.
+set ir_reach 3.0
+set via_xs {}
+set supply [$block findNet VDD]
+foreach swire [$supply getSWires] {
+  foreach box [$swire getWires] {
+    if { [$box isVia] } {
+      dict lappend via_xs [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set moved_drivers {}
+foreach inst [$block getInsts] {
+  if { ![string match sram_clock_* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest ""
+  dict for {y xs} $via_xs {
+    if { $y < [$box yMin] - 50 || $y > [$box yMax] + 50 } {
+      continue
+    }
+    foreach x $xs {
+      if { $nearest eq "" || abs($x - $centre) < abs($nearest - $centre) } {
+        set nearest $x
+      }
+    }
+  }
+  if { $nearest eq "" } {
+    error "no supply via on the rails of [$inst getName]"
+  }
+  if { abs($nearest - $centre) <= [$block micronsToDbu $ir_reach] } {
+    continue
+  }
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set x ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] == [$box yMin] && [$row_box xMin] <= $nearest && [$row_box xMax] >= $nearest } {
+      set site [[$row getSite] getWidth]
+      set x [expr {[$row_box xMin] + (($nearest - $width / 2 - [$row_box xMin]) / $site) * $site}]
+      set x [expr {max([$row_box xMin], min($x, [$row_box xMax] - $width))}]
+    }
+  }
+  if { $x eq "" } {
+    error "no row under the supply via nearest [$inst getName]"
+  }
+  lappend vacated [list [$box yMin] [$box xMin] [$box xMax]]
+  puts [format "eco: %s moves from x %.3f to %.3f um, %.3f um from the nearest via on its rail" [$inst getName] \
+    [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {$x / double([$block getDbUnitsPerMicron])}] \
+    [expr {abs($nearest - $centre) / double([$block getDbUnitsPerMicron])}]]
+  $inst setLocation $x [$box yMin]
+  lappend swapped $inst
+  lappend moved_drivers $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [llength $moved_drivers] SRAM clock drivers moved beside a supply via"
 
 # Every cell in place is locked, so that legalization moves only the new cells.
 # A swapped cell may be wider than before, so it stays free to move.
@@ -297,6 +472,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $moved_drivers {
+  set box [$inst getBBox]
+  puts [format "eco: %s placed at x %.3f um" [$inst getName] [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}]]
+}
 
 # Both nets of every new or swapped cell lose their wires and are routed
 # again.
@@ -412,8 +591,12 @@ check_placement
 # every cell within a row and 1 um of a new or swapped cell are routed again,
 # and so are the nets of the pins that ECO_REROUTE_FILE lists, one a line,
 # from such a stop. Clock nets keep their wires, to keep the tree's arrivals.
+# With the threshold voltage swaps it stopped so again, at a register's D
+# pin 1.5 um from a swapped cell in the next row: the cells of other
+# threshold voltage count as changed too, their own signal nets are routed
+# again, and the reach is 2 um.
 set moved {}
-set halo [expr {[$block micronsToDbu 1.0]}]
+set halo [expr {[$block micronsToDbu 2.0]}]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set rows {}
@@ -423,8 +606,17 @@ foreach inst [$block getInsts] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
+foreach inst $vt_swapped {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched [$net getName]] } {
+      dict set moved [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $moved] signal nets of cells of another threshold voltage"
 set neighbours 0
-foreach inst [concat $inserted $swapped] {
+foreach inst [concat $inserted $swapped $vt_swapped] {
   set box [$inst getBBox]
   set left [expr {[$box xMin] - $halo}]
   set right [expr {[$box xMax] + $halo}]
@@ -450,7 +642,7 @@ foreach inst [concat $inserted $swapped] {
     }
   }
 }
-puts "eco: $neighbours nets of cells within a row and 1 um of a new or swapped cell"
+puts "eco: $neighbours nets of cells within a row and 2 um of a new, swapped or moved cell"
 set reroute_pins {}
 if { [info exists ::env(ECO_REROUTE_FILE)] } {
   set file [open $::env(ECO_REROUTE_FILE)]
