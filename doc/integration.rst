@@ -128,7 +128,7 @@ Insertion delays
 
 The clock arrivals change with every routed top, so they stand together in this one table, with those that no run has measured.
 
-.. list-table:: Clock arrivals, databases of commit fe49345
+.. list-table:: Clock arrivals; flat rows on the final netlists of the top of commit b8fb13d, Liberty rows read from the views of commit fe49345 and not read again from the present views
    :header-rows: 1
 
    * - figure
@@ -137,20 +137,20 @@ The clock arrivals change with every routed top, so they stand together in this 
      - limit
      - run
    * - latest core register after the selected PLL pin, flat over the top and eight lanes
-     - 784.7 ps
-     - 551.5 ps
+     - 780.8 ps
+     - 552.0 ps
      - 595 ps
-     - rebuilt top's scripts (``make flat-timing``)
+     - top of b8fb13d (``make flat-timing``)
    * - core-register skew over every lane and the top
-     - 194.7 ps
-     - 161.7 ps
+     - 203.8 ps
+     - 163.7 ps
      - 100 ps
-     - rebuilt top's scripts (``make flat-timing``)
+     - top of b8fb13d (``make flat-timing``)
    * - latest cfg_clk register after the PLL pin
-     - 491.8 ps
-     - 335.1 ps
+     - 471.5 ps
+     - 320.3 ps
      - 420 ps
-     - rebuilt top's scripts (``make flat-timing``)
+     - top of b8fb13d (``make flat-timing``)
    * - pll_hi_clk to the earliest and latest register, top Liberty (func_hi, rising)
      - 53.2 to 783.9 ps
      - 33.0 to 565.5 ps
@@ -323,16 +323,16 @@ Power is at the typical corner (0.7 V) on the testbench's workload, in which all
      - run
    * - func_hi, workload
      - block total as the sign-off command counts it
-     - 154.0 mW
+     - 154.3 mW
      - top's sign-off run
    * - func_hi, workload
      - standard cells of the top and eight lanes
-     - 117.6 mW
-     - rebuilt top's scripts (``make idle-power``)
+     - 117.9 mW
+     - top of b8fb13d (``make idle-power``)
    * - func_hi, idle, both PLLs running
      - standard cells of the top and eight lanes
-     - 10.2 mW, 8.7% of full load (limit 15%)
-     - rebuilt top's scripts (``make idle-power``)
+     - 10.4 mW, 8.8% of full load (limit 15%)
+     - top of b8fb13d (``make idle-power``)
    * - func_hi, workload
      - one lane
      - 6.20 mW
@@ -439,15 +439,14 @@ Open items
 
 The items below stand in ``signoff/pending`` with their figures, and all but the last are among the README's open items.
 
-* Core clock insertion is 784.7 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a crossbar register of lane 7 at the east end of the band under the lanes, and core-register skew 194.7 ps at SS and 161.7 ps at FF (limit 100 ps) (rebuilt top's scripts). One tree over the whole band gives its ends long, late branches (*Top clock tree from matched taps*).
-* cfg_clk insertion is 491.8 ps at SS (limit 420 ps) (rebuilt top's scripts).
-* Top setup in func_hi at SS is -132.8 ps on 573 endpoints (TNS -22.4 ns), from the miss table's tile fields through the miss match into the request queues' read pointers, with a 99 ps hold buffer on the launch (top's sign-off run).
-* Top setup in func_lo at SS is -44.9 ps on 4 endpoints, from m_axi_rid into the read FIFO's entry gates (top's sign-off run).
-* Top hold in the functional modes is -11.4 ps at SS (24 endpoints), -28.8 ps at TT (348) and -61.5 ps at FF (1,077), fill data into the banks' write data and crossbar data into the lanes. No hold ECO has been made on the routed database (top's sign-off run).
-* Top hold in scan_shift is -11.4 ps at SS (24), -28.8 ps at TT (328) and -57.4 ps at FF (823), scan links and crossbar data into the lanes' pins (top's sign-off run).
-* Lane hold at FF is -7.1 ps on 15 endpoints in every mode, from pix_ready to the skid register's valid flop and to pix_valid, and staging scan links. Two fixes on the routed lane failed (*Hold fixes on the routed lane*), and the top's levels check fails through it.
-* Slew exceeds 320 ps at SS on 288 pins, worst 987 ps at the fab test mux input and 716 ps at the test enables of queue clock gates that the tree builder cloned (top's sign-off run).
-* The core_clk port registers sit up to 60.7 ps from the mean at SS (limit 44.4 ps), 20 of 897, in ``u_queue3``, and clock slew up to 137.9 ps at TT on 72 of 8,456 clock pins (limit 60 ps) (top's sign-off run).
+* Core clock insertion is 780.8 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a crossbar register of lane 7 at the east end of the band under the lanes, and core-register skew 203.8 ps at SS and 163.7 ps at FF (limit 100 ps) (top of b8fb13d). One tree over the whole band gives its ends long, late branches (*Top clock tree from matched taps*).
+* cfg_clk insertion is 471.5 ps at SS (limit 420 ps) (top of b8fb13d).
+* Top setup in func_hi at SS is -101.2 ps on 199 endpoints (TNS -7.5 ns), led by the context SRAM's read data into the grant, the tag pipeline and the queues' read pointers (top of commit b8fb13d, with the ECO stage's threshold voltage swaps; build/signoff/bsm_top_eco2).
+* Top setup in func_lo at SS is -28.1 ps on 3 endpoints, from m_axi_rid into the read FIFO's entry gates (same run).
+* Top hold is met at SS and TT in every mode and in scan_shift at FF; at FF in func_hi and func_lo it is -1.9 ps on 8 endpoints: the tag SRAM's addr_in[6], one grant register and six bank write-data pins (same run).
+* The lane signs off (hold +1.3 ps at FF with its hold ECO), and the top's levels check passes through it.
+* Slew exceeds 320 ps at SS on 146 pins, worst 442.5 ps at a placement buffer's input, and at TT and FF on the banks' read data into their read registers (same run).
+* The core_clk port registers sit up to 75.5 ps from the mean at SS (limit 44.4 ps), 20 of 897, in ``u_queue3``, and clock slew reaches 146.2 ps at TT on 67 of 8,456 clock pins (limit 60 ps), at crossbar lane 1's data registers (top's whole sign-off run on the same database).
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2 and 5, but 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, from bank-window waits (*Grant phase alignment*).
 * The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst slacks differ by 0.17 to 0.67 ps in 7 of 12 cases (``make views-check``).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.

@@ -42,8 +42,18 @@ Every run of the switch test so far, and the netlists that it read:
      - routed lane of RTL 377542e
      - 40 round trips, 80 switches, seeds 1 to 3, with the static and delayed runs below
      - pass, see below
+   * - this record, after e27cb6f
+     - ``6_final.v`` of the top with its hold ECO (scripts of 6182bff, database of e27cb6f), kept under build's cache
+     - ``6_final.v`` of the lane with its hold ECO (the lane's sign-off database)
+     - 80 switches, seeds 1 to 3, with the static pulse and delayed mux runs
+     - pass: shortest phase 0.444 / 0.444 ns on every seed, 0 bench errors, clock pulse pass in both modes
+   * - this record, after b8fb13d
+     - ``6_final.v`` of the top with the ECO's threshold voltage swaps (runs/top_eco_swaps.rst)
+     - the same lane
+     - 80 switches, seeds 1 to 3, with the static pulse and delayed mux runs
+     - pass: shortest phase 0.444 / 0.444 ns on every seed, 0 bench errors, clock pulse pass in both modes at SS and FF, mux delay runs pass
 
-Only the last row ran the test as it stands now, and the end of the next section compares it with the earlier test.
+The last three rows ran the test as it stands now, and the end of the next section compares it with the earlier test.
 
 Switch test
 -----------

@@ -42,3 +42,4 @@ lane_hold_eco,bsm_lane,hold ECO stage on the routed database (59 cells),7.1,0,1.
 top_clock_taps_3,bsm_top,final (sign-off timing; 3 router markers),-132.2,-28380,-123.8,169,3,not recorded
 top_sram_clocks,bsm_top,final before the hold ECO (sign-off timing groups; 0 router violations),-117.6,-11270,-63.5,0,not run,not recorded
 top_hold_eco,bsm_top,hold ECO stage on the routed database (1151 cells; sign-off slack groups; 0 router violations),-117.5,-10760,-21.3,0,not run,not recorded
+top_eco_swaps,bsm_top,ECO stage with threshold voltage swaps and SRAM clock driver moves (838 swaps; 1162 delay cells; sign-off slack groups; 0 router violations; SLVT share 8.5% with eight lanes),-101.2,-7510,-1.9,0,not run,not recorded
