@@ -422,9 +422,17 @@ proc port_register_clock_pins { clock_name } {
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
     dict set clocked [get_full_name [get_cells -of_objects $pin]] $pin
   }
-  set ports [all_inputs -no_clocks]
   set facing {}
-  foreach pin [concat [all_fanout -from $ports -endpoints_only] [all_fanin -to [all_outputs] -startpoints_only]] {
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 \
+                  -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path startpoint]
+  }
+  foreach pin $pins {
     if { [llength [get_ports -quiet [get_full_name $pin]]] } {
       continue
     }
@@ -460,7 +468,12 @@ proc late_port_groups { clock_name select } {
         [expr {$arrival - $mean}] [get_property $driver_cell ref_name]]
       continue
     }
-    set parent [get_full_name [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]]
+    set parent ""
+    foreach iterm [[sta::sta_to_db_inst $driver_cell] getITerms] {
+      if { [[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] != "NULL" } {
+        set parent [[$iterm getNet] getName]
+      }
+    }
     dict lappend groups $parent [get_full_name $pin]
   }
   puts [format "eco: %d port registers of %s, mean clock arrival %.1f ps, latest %.1f ps" [llength $pins] \
@@ -471,7 +484,7 @@ proc late_port_groups { clock_name select } {
 # One buffer for a group of clock pins, at their centre, fed from the net
 # ahead of their leaf buffer.
 proc insert_port_clock_buffer { index parent_name pin_names } {
-  global port_skew_cell_name block
+  global port_skew_cell_name
   set loads [pins_by_name $pin_names]
   set sum_x 0.0
   set sum_y 0.0
@@ -480,13 +493,23 @@ proc insert_port_clock_buffer { index parent_name pin_names } {
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
+  set leaf [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] findITerm CLK] getNet]
+  set leaf_driver [$leaf getDrivingITerm]
+  if { $leaf_driver == "NULL" || $leaf_driver == 0 } {
+    error "clock net [$leaf getName] has no driving cell"
+  }
+  set parent {}
+  foreach iterm [[$leaf_driver getInst] getITerms] {
+    if { [[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] != "NULL" } {
+      set parent [$iterm getNet]
+    }
+  }
+  if { $parent eq "" || [$parent getName] ne $parent_name } {
+    error "the leaf buffer of $pin_names is not fed from $parent_name"
+  }
   set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$port_skew_cell_name] 0] -load_pins $loads \
                 -buffer_name port_clock_${index}_ -net_name port_clock_net_${index}_]
   set db_buffer [sta::sta_to_db_inst $buffer]
-  set parent [$block findNet $parent_name]
-  if { $parent == "NULL" } {
-    error "clock net $parent_name is not in the block"
-  }
   foreach iterm [$db_buffer getITerms] {
     if { [[$iterm getMTerm] getIoType] eq "INPUT" } {
       $iterm disconnect
