@@ -494,11 +494,16 @@ proc insert_port_clock_buffer { index parent_name pin_names } {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   set leaf [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] findITerm CLK] getNet]
-  set leaf_driver [$leaf getDrivingITerm]
-  if { $leaf_driver == "NULL" || $leaf_driver == 0 } {
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
+      set leaf_driver $iterm
+    }
+  }
+  if { $leaf_driver eq "" } {
     error "clock net [$leaf getName] has no driving cell"
   }
-  set parent {}
+  set parent ""
   foreach iterm [[$leaf_driver getInst] getITerms] {
     if { [[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] != "NULL" } {
       set parent [$iterm getNet]
