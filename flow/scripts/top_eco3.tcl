@@ -474,7 +474,13 @@ proc late_port_groups { clock_name select } {
         set parent [[$iterm getNet] getName]
       }
     }
-    dict lappend groups $parent [get_full_name $pin]
+    set leaf_name [get_full_name $net]
+    if { [dict exists $groups $leaf_name] } {
+      lassign [dict get $groups $leaf_name] parent pin_names
+      dict set groups $leaf_name [list $parent [concat $pin_names [list [get_full_name $pin]]]]
+    } else {
+      dict set groups $leaf_name [list $parent [list [get_full_name $pin]]]
+    }
   }
   puts [format "eco: %d port registers of %s, mean clock arrival %.1f ps, latest %.1f ps" [llength $pins] \
     $clock_name $mean $latest]
@@ -695,7 +701,8 @@ if { $::env(ECO_STEP) eq "measure" } {
   lassign [late_port_groups $port_skew_clock $port_skew_select] mean port_groups
   set file [open $build/5_5_eco.port_clocks.txt w]
   set index 0
-  dict for {parent pin_names} $port_groups {
+  dict for {leaf_name group} $port_groups {
+    lassign $group parent pin_names
     set data_pins [get_pins -of_objects [get_cells -of_objects [pins_by_name $pin_names]] -filter "lib_pin_name == D"]
     set setup_before [worst_slack_to max $data_pins]
     set buffer [insert_port_clock_buffer $index $parent $pin_names]
