@@ -415,7 +415,11 @@ proc insert_skew_buffer { index stage loads } {
 # same buffers.
 set port_skew_clock core_clk
 set port_skew_select 30.0
-set port_skew_cell_name BUFx12f_ASAP7_75t_[lindex $vt_tags 0]
+set port_setup_floor 10.0
+set port_skew_cells {}
+foreach size {BUFx12f BUFx6f BUFx4f BUFx2} {
+  lappend port_skew_cells ${size}_ASAP7_75t_[lindex $vt_tags 0]
+}
 
 proc port_register_clock_pins { clock_name } {
   set clocked {}
@@ -489,8 +493,7 @@ proc late_port_groups { clock_name select } {
 
 # One buffer for a group of clock pins, at their centre, fed from the net
 # ahead of their leaf buffer.
-proc insert_port_clock_buffer { index parent_name pin_names } {
-  global port_skew_cell_name
+proc insert_port_clock_buffer { index parent_name pin_names cell_name } {
   set loads [pins_by_name $pin_names]
   set sum_x 0.0
   set sum_y 0.0
@@ -518,7 +521,7 @@ proc insert_port_clock_buffer { index parent_name pin_names } {
   if { $parent eq "" || [$parent getName] ne $parent_name } {
     error "the leaf buffer of $pin_names is not fed from $parent_name"
   }
-  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$port_skew_cell_name] 0] -load_pins $loads \
+  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell_name] 0] -load_pins $loads \
                 -buffer_name port_clock_${index}_ -net_name port_clock_net_${index}_]
   set db_buffer [sta::sta_to_db_inst $buffer]
   foreach iterm [$db_buffer getITerms] {
@@ -538,6 +541,31 @@ proc insert_port_clock_buffer { index parent_name pin_names } {
     }
   }
   return $buffer
+}
+
+# The loads go back to their leaf net, and the buffer and its net are
+# removed.
+proc remove_port_clock_buffer { buffer leaf } {
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  set output_net ""
+  foreach iterm [$db_buffer getITerms] {
+    if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
+      set output_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $db_buffer } {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  foreach iterm [$db_buffer getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $db_buffer
+  odb::dbNet_destroy $output_net
 }
 
 set hold_select 4.0
@@ -697,20 +725,41 @@ if { $::env(ECO_STEP) eq "measure" } {
   write_slacks $build/5_5_eco.sizes.txt $sizes
 
   # Late port registers, ahead of the useful skew, which leaves port
-  # registers alone.
+  # registers alone. Each group takes the fastest buffer that brings it
+  # within port_skew_select ps of the mean and leaves setup on its data pins
+  # no worse than port_setup_floor ps, or no worse than before where it was
+  # already under that. A group that no buffer serves keeps its leaf.
   lassign [late_port_groups $port_skew_clock $port_skew_select] mean port_groups
   set file [open $build/5_5_eco.port_clocks.txt w]
   set index 0
   dict for {leaf_name group} $port_groups {
     lassign $group parent pin_names
-    set data_pins [get_pins -of_objects [get_cells -of_objects [pins_by_name $pin_names]] -filter "lib_pin_name == D"]
+    set loads [pins_by_name $pin_names]
+    set leaf [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] findITerm CLK] getNet]
+    set data_pins [get_pins -of_objects [get_cells -of_objects $loads] -filter "lib_pin_name == D"]
     set setup_before [worst_slack_to max $data_pins]
-    set buffer [insert_port_clock_buffer $index $parent $pin_names]
-    set arrivals [lmap pin [pins_by_name $pin_names] {expr {[get_property $pin arrival_max_rise] - $mean}}]
-    puts [format "eco: %d port registers fed from %s by %s, now %.1f to %.1f ps from the mean, setup on their data %.2f to %.2f ps" \
-      [llength $pin_names] $parent [get_full_name $buffer] [tcl::mathfunc::min {*}$arrivals] \
-      [tcl::mathfunc::max {*}$arrivals] $setup_before [worst_slack_to max $data_pins]]
-    puts $file [list $index $parent $pin_names]
+    set floor [expr {min($setup_before, $port_setup_floor)}]
+    set latest_before [expr {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin arrival_max_rise}]] - $mean}]
+    set buffer [insert_port_clock_buffer $index $parent $pin_names [lindex $port_skew_cells 0]]
+    set chosen ""
+    foreach cell_name $port_skew_cells {
+      replace_cell $buffer [lindex [get_lib_cells */$cell_name] 0]
+      set latest [expr {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin arrival_max_rise}]] - $mean}]
+      set setup_now [worst_slack_to max $data_pins]
+      if { $latest <= $port_skew_select && $setup_now >= $floor } {
+        set chosen $cell_name
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      remove_port_clock_buffer $buffer $leaf
+      puts [format "eco: %d port registers on %s at %.1f ps from the mean kept, setup on their data %.2f ps" \
+        [llength $pin_names] $leaf_name $latest_before $setup_before]
+      continue
+    }
+    puts [format "eco: %d port registers on %s fed from %s by %s, %.1f to %.1f ps from the mean, setup on their data %.2f to %.2f ps" \
+      [llength $pin_names] $leaf_name $parent $chosen $latest_before $latest $setup_before $setup_now]
+    puts $file [list $index $parent $chosen $pin_names]
     incr index
   }
   close $file
@@ -890,10 +939,10 @@ foreach line $port_lines {
   if { $line eq "" } {
     continue
   }
-  lassign $line index parent pin_names
-  set buffer [insert_port_clock_buffer $index $parent $pin_names]
+  lassign $line index parent cell_name pin_names
+  set buffer [insert_port_clock_buffer $index $parent $pin_names $cell_name]
   lappend inserted [sta::sta_to_db_inst $buffer]
-  puts [format "eco: %d port registers fed from %s by %s" [llength $pin_names] $parent [get_full_name $buffer]]
+  puts [format "eco: %d port registers fed from %s by %s (%s)" [llength $pin_names] $parent [get_full_name $buffer] $cell_name]
 }
 puts [format "eco: port register buffers in, worst hold at FF %.2f ps" [worst_slack min]]
 
