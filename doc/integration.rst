@@ -12,15 +12,16 @@ These notes give what chip integration needs to place, clock, power and test the
 Release
 -------
 
-These notes describe the databases built by the scripts of commit fe49345 with the default flow, that is the rebuilt top with its ``top_tree`` clock distribution on the routed lane of the lane's sign-off run.
+These notes describe the databases built by the scripts of commit 679f95e with the default flow: the lane with its hold ECO stage, and the top with its ``top_tree`` clock distribution and three ECO rounds on its routed database (``TOP_ECO=hold3``).
 The views in ``views/`` were made from these databases.
-The block is not signed off. The top's sign-off run fails slack, electrical, clocks and levels, and the lane's run fails hold at the fast corner (Open items).
+The block is not signed off. The top's whole sign-off run on them ends in SIGNOFF OPEN, with slack, electrical and clocks open on the rows of ``signoff/pending`` (Open items), and the lane's run ends in SIGNOFF PASS.
 
-Every figure names its run. Most come from three runs on these databases:
+Every figure names its run. The sign-off figures and the clock figures come from these runs on these databases:
 
-* the top's sign-off run (``build/signoff/bsm_top``, scripts of commit fe49345), recorded in *Top rebuilt with the dense grid and the renamed synthesis*, section Sign-off run,
-* the rebuilt top's scripts, which are the project's own scripts on the same final netlists (``make flat-timing``, ``make idle-power``, ``make scan-shift``, ``make clock-switch``), in the same record, section Project scripts on the rebuilt top,
-* the lane's sign-off run, recorded in *Sign-off run of the routed lane*.
+* the top's whole sign-off run (``build/signoff/bsm_top``, scripts of commit 679f95e) and the project's own scripts on the same final netlists (``make flat-timing``, ``make idle-power``, ``make scan-shift``, ``make clock-switch``), recorded in *Top ECO, third and fourth rounds*,
+* the lane's sign-off run, recorded in *Sign-off run of the routed lane* and *Hold fixes on the routed lane*.
+
+Figures that name the rebuilt top (scripts of commit fe49345, *Top rebuilt with the dense grid and the renamed synthesis*) or another earlier run were not measured again on these databases.
 
 Outline and pins
 ----------------
@@ -194,8 +195,8 @@ Each side of a search port then gets 40% of the core period, 355.6 ps in func_hi
 core_clk_out leaves the core root ahead of the block's tree, so the engine's tree from the core_clk_out pin must add the difference between the pin's arrival and the reference register's.
 An engine clocked earlier than the reference costs the block's outputs setup time and its inputs hold time by the difference, and an engine clocked later does the reverse.
 Neither arrival has been reported by a run. Both can be read with the hand-off SDC on the block's netlist and SPEF.
-The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and these databases miss it by 189.7 ps at SS (Open items).
-The block's port registers are themselves spread around the mean, by up to 60.7 ps at SS in the top's sign-off run, against 44.4 ps allowed.
+The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and these databases miss it by 170.6 ps at SS (Open items).
+The block's port registers are themselves spread around the mean, by up to 78.9 ps at SS in the top's whole sign-off run, against 44.4 ps allowed.
 
 The AXI4-Lite ports, clk_sel_ack and the west control inputs count their delays from the arrival of cfg_clk at the cfg_clk_out pin, with 55% of the cfg_clk period on each side (977.8 ps in func_hi, 1,466.7 ps in func_lo).
 The AXI4-Lite master's own tree from the cfg_clk_out pin is therefore part of its share.
@@ -439,16 +440,16 @@ Open items
 
 The items below stand in ``signoff/pending`` with their figures, and all but the last are among the README's open items.
 
-* Core clock insertion is 780.8 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a crossbar register of lane 7 at the east end of the band under the lanes, and core-register skew 203.8 ps at SS and 163.7 ps at FF (limit 100 ps) (top of b8fb13d). One tree over the whole band gives its ends long, late branches (*Top clock tree from matched taps*).
-* cfg_clk insertion is 471.5 ps at SS (limit 420 ps) (top of b8fb13d).
-* Top setup in func_hi at SS is -62.8 ps on 124 endpoints (TNS -2.4 ns), led by the miss table's field clock gates, the grant's entry registers and the context SRAM's address (top of commit ff05308, with the second ECO round's useful skew and sizing; build/signoff/bsm_top_eco3).
-* Top setup in func_lo at SS is -28.7 ps on 3 endpoints, from m_axi_rid into the read FIFO's entry gates (same run).
-* Top hold at FF is -8.2 ps on 112 endpoints in func_hi and func_lo (110 in scan_shift): crossbar data pins into lanes 4 to 6 and AR FIFO pins. At SS and TT one synchronizer of the AR FIFO misses by 0.3 ps and 2.6 ps (same run).
+* Core clock insertion is 765.6 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a grant entry register that the ECO's useful skew delays, and core-register skew 187.1 ps at SS and 139.0 ps at FF (limit 100 ps) (``make flat-timing`` on the third ECO round's netlists). One tree over the whole band gives its ends long, late branches (*Top clock tree from matched taps*).
+* cfg_clk insertion is 471.6 ps at SS (limit 420 ps) (same run).
+* Top setup in func_hi at SS is -65.8 ps on 89 endpoints (TNS -1.86 ns), led by the miss table's field clock gates, the grant's entry registers and the context SRAM's address (the top's whole sign-off run).
+* Top setup in func_lo at SS is -28.9 ps on 3 endpoints, from m_axi_rid into the read FIFO's entry gates (same run).
+* Top hold at FF is -8.7 ps on 10 endpoints in func_hi and func_lo (7 in scan_shift): the tag pipeline's staged registers and the tag SRAM's addr_in[6]. SS and TT meet hold (same run).
 * The lane signs off (hold +1.3 ps at FF with its hold ECO), and the top's levels check passes through it.
-* Slew exceeds 320 ps on 17 pins at SS (worst 403.5 ps at a placement buffer's input), 11 at TT and 22 at FF, most on the banks' read data into their read registers (same run).
-* The core_clk port registers sit up to 71.9 ps from the mean at SS (limit 44.4 ps), 20 of 897, in ``u_queue3``. Clock slew passes at 48.5 ps at TT (limit 60 ps) since the second ECO round split the long leaf nets (build/signoff/bsm_top_eco3).
+* Slew exceeds 320 ps on 15 pins at SS (worst 403.6 ps at a placement buffer's input), 11 at TT and 22 at FF, most on the banks' read data into their read registers (same run).
+* The core_clk port registers sit up to 78.9 ps from the mean at SS (limit 44.4 ps), 23 of 897, in ``u_queue3``. Clock slew passes at TT (limit 60 ps) (same run).
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2 and 5, but 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, from bank-window waits (*Grant phase alignment*).
-* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst slacks differ by 0.17 to 0.67 ps in 7 of 12 cases (``make views-check``).
+* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (``make views-check`` on the third ECO round's views).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.
 
 The flow also holds a clock distribution from matched taps for the top (``TOP_TREE=top_taps``) and a leaf-buffer tree for the lane (``LANE_TREE=lane_leaves``).

@@ -57,8 +57,13 @@ Every run of the switch test so far, and the netlists that it read:
      - the same lane
      - 80 switches, seeds 1 to 3, with the static pulse and delayed mux runs
      - pass: shortest phase 0.444 / 0.444 ns on every seed, 0 bench errors, clock pulse pass in both modes at SS and FF, mux delay runs pass
+   * - this record, after 679f95e
+     - ``6_final.v`` of the top after its third ECO round (runs/top_eco_round3.rst)
+     - the same lane
+     - 80 switches, seeds 1 to 3, with the static pulse and delayed mux runs
+     - pass: shortest phase 0.444 / 0.444 ns on every seed, 0 bench errors, clock pulse pass in both modes at SS and FF, mux delay runs pass
 
-The last four rows ran the test as it stands now, and the end of the next section compares it with the earlier test.
+The last five rows ran the test as it stands now, and the end of the next section compares it with the earlier test.
 
 Switch test
 -----------
