@@ -198,7 +198,7 @@ These cases were found by reading the first routed databases and their sign-off 
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.
      - serious
      - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gives +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells, now the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
-     - runs/top_clock_taps.rst, runs/lane_hold_eco.rst, runs/top_sram_clocks.rst, runs/top_hold_eco.rst (routed top before its ECO: -63.5 ps at FF on 929 endpoints, -70.1 ps at SS on 10; with the top's ECO stage, now the default: met at SS and TT, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7, -0.5 ps on one bit in scan_shift, build/signoff/bsm_top_eco); with the threshold voltage swaps and SRAM clock driver moves in the same stage: -1.9 ps at FF on 8 endpoints, scan_shift met (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst; the bank write-data pins share one net per bit across the eight banks, whose rerouting moves their hold after the stage has read it); lane closed, top open After the second ECO round FF hold reads -8.2 ps on 112 endpoints (crossbar pins into lanes 4 to 6 and the AR FIFO, read met by the editing session before routing) and SS -0.3 ps on one synchronizer (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). The third round aims its delay cells at 10 ps (15 ps where setup has over 250 ps), since routing the second round clocked lanes 4 to 6 about 9 ps later at FF: -8.7 ps at FF on 10 endpoints, SS and TT met (build/signoff/bsm_top, runs/top_eco_round3.rst); open.
+     - runs/top_clock_taps.rst, runs/lane_hold_eco.rst, runs/top_sram_clocks.rst, runs/top_hold_eco.rst (routed top before its ECO: -63.5 ps at FF on 929 endpoints, -70.1 ps at SS on 10; with the top's ECO stage, now the default: met at SS and TT, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7, -0.5 ps on one bit in scan_shift, build/signoff/bsm_top_eco); with the threshold voltage swaps and SRAM clock driver moves in the same stage: -1.9 ps at FF on 8 endpoints, scan_shift met (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst; the bank write-data pins share one net per bit across the eight banks, whose rerouting moves their hold after the stage has read it); lane closed, top open After the second ECO round FF hold reads -8.2 ps on 112 endpoints (crossbar pins into lanes 4 to 6 and the AR FIFO, read met by the editing session before routing) and SS -0.3 ps on one synchronizer (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). The third round aims its delay cells at 10 ps (15 ps where setup has over 250 ps), since routing the second round clocked lanes 4 to 6 about 9 ps later at FF: -8.7 ps at FF on 10 endpoints, SS and TT met (build/signoff/bsm_top, runs/top_eco_round3.rst). A fourth round, not the default, reads -0.8 ps on the tag SRAM's addr_in[6] alone, whose setup leaves no room for a delay cell (build/signoff/bsm_top_eco5); open.
    * - C7
      - 987 ps of slew at the fab test mux input and 716 ps at the test enables of gates that the tree builder cloned.
      - moderate

@@ -40,7 +40,7 @@ routed_bsm_lane := $(if $(filter hold,$(LANE_ECO)),5_3_eco,5_2_route)
 # second ECO round made on that (flow/scripts/top_eco2.tcl), or with
 # TOP_ECO=hold3, the default, the third round made on the second's
 # (flow/scripts/top_eco3.tcl), or with TOP_ECO=hold4 the fourth made on the
-# third's (flow/scripts/top_eco4.tcl), which has not yet routed.
+# third's (flow/scripts/top_eco4.tcl).
 TOP_ECO ?= hold3
 routed_bsm_top := $(if $(filter hold4,$(TOP_ECO)),5_6_eco,$(if $(filter hold3,$(TOP_ECO)),5_5_eco,$(if $(filter hold2,$(TOP_ECO)),5_4_eco,$(if $(filter hold,$(TOP_ECO)),5_3_eco,5_2_route))))
 

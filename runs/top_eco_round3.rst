@@ -6,8 +6,8 @@ Two more ECO stages were run on the second round's routed database (runs/top_eco
 * the third round, ``make -C flow TOP_ECO=hold3`` (flow/scripts/top_eco3.tcl), on build/flow/bsm_top/5_4_eco.odb;
 * the fourth round, ``make -C flow TOP_ECO=hold4`` (flow/scripts/top_eco4.tcl), on the third round's database, for hold only.
 
-The third round routed with 0 violations and is the default (``TOP_ECO=hold3``). The fourth round's detailed route stopped with DRT-1231 (below), so its database does not exist yet.
-The third round's database was read by a whole sign-off run with ``--record`` (build/signoff/bsm_top, commit 679f95e).
+The third round routed with 0 violations and is the default (``TOP_ECO=hold3``). Its database was read by a whole sign-off run with ``--record`` (build/signoff/bsm_top, commit 679f95e).
+The fourth round's first detailed route stopped with DRT-1231 (below). Run again with that pin's net in its reroute list (commit 679f95e), it routed with 0 violations, and sign-off's slack, electrical and clocks groups read it (build/signoff/bsm_top_eco5, section Fourth round). It is not the default, since no whole run has read it.
 
 Causes read before the change
 -----------------------------
@@ -30,7 +30,7 @@ Third round:
 - Hold: endpoints under 4 ps (was 2 ps) at FF or SS get delay cells to 10 ps (was 6 ps), and to 15 ps where setup has over 250 ps.
 
 Fourth round: the same stage without port register clocks and useful skew, on the third round's routed database.
-Its detailed route stopped 25 minutes in with ``[ERROR DRT-1231] Pin u_bank1\/bus_data\[68\]$_DFF_P_/SI does not have access point``, a scan input that no change stood beside, as in the earlier rounds. That pin's net is now in flow/bsm_top/eco4_reroute_pins.txt, and the round was not run again in this change.
+Its detailed route stopped 25 minutes in with ``[ERROR DRT-1231] Pin u_bank1\/bus_data\[68\]$_DFF_P_/SI does not have access point``, a scan input that no change stood beside, as in the earlier rounds. That pin's net is now in flow/bsm_top/eco4_reroute_pins.txt, and the second run routed.
 
 .. code-block:: text
 
@@ -131,10 +131,51 @@ The project's own checks on the same final netlists and SPEF:
 
 Flat timing puts the latest core register at a grant entry register that the useful skew delays, so every chain on the grant's leaves adds to the insertion and skew misses of C1.
 
+Fourth round
+------------
+
+The fourth round (``make -C flow TOP_ECO=hold4``) gave 54 endpoints delay cells, and its second run routed 2,093 nets again with 0 violations, detailed routing taking 46 minutes.
+Sign-off's slack, electrical and clocks groups on it (``signoff run signoff/bsm_top.toml --only slack,electrical,clocks``, build/signoff/bsm_top_eco5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (sign-off)
+     - third round (build/signoff/bsm_top)
+     - fourth round (build/signoff/bsm_top_eco5)
+   * - setup, func_hi SS
+     - -65.8 ps, 89 endpoints, TNS -1.86 ns
+     - -65.6 ps, 93 endpoints, TNS -1.88 ns
+   * - setup, func_lo SS
+     - -28.9 ps, 3 endpoints
+     - -29.1 ps, 3 endpoints
+   * - hold, func_hi and func_lo FF
+     - -8.7 ps, 10 endpoints
+     - -0.8 ps, 1 endpoint (the tag SRAM's addr_in[6])
+   * - hold, scan_shift FF
+     - -7.0 ps, 7 endpoints
+     - met
+   * - slew over 320 ps, SS / TT / FF
+     - 15 / 11 / 22 pins
+     - 17 / 20 / 37 pins, worst 403.6 ps at SS and 370.9 ps at FF (_42656_/A2, on a bank's read data)
+   * - core_clk port-register skew, func_hi SS
+     - 78.9 ps, 23 of 897
+     - 78.7 ps, 19 of 897
+
+.. code-block:: text
+
+   build/signoff/bsm_top_eco5
+   fail hold/func_hi/FF: -0.000765 ns (at least 0), u_tag_pipeline/staged_set[7][6]$_DFF_P_/QN to u_tag_writer/u_tag_sram/u_macro/addr_in[6]; 1 of 20216 endpoints miss, by 0.000765 ns in all
+   fail slew/func_hi/FF: 37 pins over; worst _42656_/A2 0.3709 ns (at most 0.32), _42636_/A2 0.3706 ns (at most 0.32)
+
+The round mends every hold miss but the tag SRAM's addr_in[6], which it could not pad.
+It adds slew misses on the banks' read data at TT and FF, 9 to 10 ps over the third round's on the same pins. Which change loaded those nets was not traced.
+Because the slew got worse and no whole run has read this database, the default stays at the third round.
+
 Not done or not checked
 -----------------------
 
-- The fourth round stopped in detailed routing with DRT-1231 and was not run again, so the ten FF hold misses stand. Why the router loses access points at scan pins that no change stood beside was not found in any round.
+- The fourth round was read only by sign-off's slack, electrical and clocks groups, so drc, lvs, ir and the rest were not run on its GDS, and the project's own checks were not run on its netlists. Why the router loses access points at scan pins that no change stood beside was not found in any round.
 - The measuring session's set of port registers is not sign-off's: it is read from timing paths to and from every port, and its mean differs from sign-off's by 37 ps. The port register clocks were therefore judged against the wrong mean.
 - The port register buffers' input wires were not estimated before routing, so the load that they added to wire22832's net, and the hold it cost the tag pipeline's registers, were seen only at sign-off.
 - The tag SRAM's addr_in[6] has both setup and hold within 3 ps. Upsizing the path into it to make room for a delay cell was not tried.

@@ -16,7 +16,7 @@ The review findings and their tests are in [doc/design_review.rst](doc/design_re
 Not signed off. The RTL is frozen at commit 377542e (doc/plan.rst, RTL freeze), and both levels are routed to GDS by `make layout`.
 
 - The lane signs off. With its hold ECO stage (`LANE_ECO=hold`, the default) its whole run with `--record` ends in SIGNOFF PASS (build/signoff/bsm_lane, hold +1.3 ps at FF, setup +7.1 ps, runs/lane_hold_eco.rst).
-- The top is built on the lane's views with SRAM clock drivers of their own (runs/top_sram_clocks.rst), routed with 0 violations, and then taken through three ECO stages on the routed database, all in the default flow (`make -C flow TOP_ECO=hold3`). The first gives delay cells to the hold misses, swaps the cells of failing setup paths to SLVT and moves the SRAM clock drivers beside a supply via (runs/top_hold_eco.rst, runs/top_eco_swaps.rst). The second sizes up drivers for slew and setup, delays the clocks of registers whose data misses setup where the paths after them have room (useful skew), splits clock nets with long leaf wires and repairs hold again (runs/top_eco_round2.rst). The third gives late port registers clock buffers of their own, extends the useful skew to clock gates and repairs hold with a wider margin (runs/top_eco_round3.rst). A fourth round, for hold only (`TOP_ECO=hold4`), stopped in detailed routing with DRT-1231 and has not been run again.
+- The top is built on the lane's views with SRAM clock drivers of their own (runs/top_sram_clocks.rst), routed with 0 violations, and then taken through three ECO stages on the routed database, all in the default flow (`make -C flow TOP_ECO=hold3`). The first gives delay cells to the hold misses, swaps the cells of failing setup paths to SLVT and moves the SRAM clock drivers beside a supply via (runs/top_hold_eco.rst, runs/top_eco_swaps.rst). The second sizes up drivers for slew and setup, delays the clocks of registers whose data misses setup where the paths after them have room (useful skew), splits clock nets with long leaf wires and repairs hold again (runs/top_eco_round2.rst). The third gives late port registers clock buffers of their own, extends the useful skew to clock gates and repairs hold with a wider margin (runs/top_eco_round3.rst). A fourth round, mainly for hold (`TOP_ECO=hold4`), routed on its second run and is not the default: sign-off's slack, electrical and clocks groups on it read FF hold -0.8 ps on one endpoint, the tag SRAM's addr_in[6], and scan_shift hold met, but 17, 20 and 37 slew misses at SS, TT and FF (build/signoff/bsm_top_eco5, runs/top_eco_round3.rst). No whole run has read it.
 - The top's whole sign-off run with `--record` on the third round's database (build/signoff/bsm_top, scripts of commit 679f95e) ends in SIGNOFF OPEN: 27 checks pass, among them drc (397 of 1,984 windows), lvs, routing, levels (the lane's PASS), ir (1.69% on VDD, 1.54% on VSS), gatesim, equiv, crossings, bench, coverage, mutants and goals. Slack, electrical and clocks are open on their pending rows: setup -65.8 ps in func_hi at SS on 89 endpoints (TNS -1.86 ns; -62.8 ps on 124 after the second round) and -28.9 ps in func_lo, hold -8.7 ps at FF on 10 endpoints (the tag pipeline's staged registers and the tag SRAM's addr_in[6]; -8.2 ps on 112 before), SS and TT hold met, 15 slew misses at SS (worst 403.6 ps), and core_clk port-register skew 78.9 ps in u_queue3 (71.9 ps before; limit 44.4 ps). Clock slew passes.
 - The project's own checks on the third round's final netlists: the SLVT share (8.5% with eight lanes), the final floorplan check (52.7%) and scan shift (16 of 16 top chains, 2 of 2 lane chains) pass. Flat timing fails on insertion (765.6 ps at SS, limit 595), core-register skew (187.1 ps, limit 100) and cfg_clk insertion (471.6 ps, limit 420); flat setup reads -89.3 ps (23.5 ps worse than the top's own run) and flat FF hold -8.8 ps. The clock-switch test passes on seeds 1 to 3 (80 switches a seed, shortest phase 0.444 ns, 0 bench errors), with the clock pulse checks at SS and FF in both modes and the mux-delay runs with SDF delays. Idle power passes at 9.0%.
 - A new clock distribution for the top (`make -C flow TOP_TREE=top_taps`, matched taps and local trees, doc/plan.rst) and a leaf-buffer tree for the lane (`LANE_TREE=lane_leaves`) are in the flow as options and are not signed off. Routed, the tap tree read 908.0 ps flat insertion and -123.8 ps hold at FF, against 784.7 ps and -61.5 ps for the default, because the crossbar's lane 7 data gate has 613 ps of clock slew (runs/top_clock_taps.rst). The leaf-buffer lane, routed in a build folder of its own, puts its latest register 179.4 ps after the lane pin at SS (227.0 ps now) and meets setup in every mode, but misses hold by 4.7 ps on pix_valid in scan_shift at FF (runs/lane_leaves_routed.rst, runs/lane_clock_tree_study.rst).
@@ -56,7 +56,7 @@ Each figure in the table names its run. The top's rows come from the third ECO r
 Open items:
 
 - Top setup: -65.8 ps in func_hi at SS on 89 endpoints (TNS -1.86 ns) after the third ECO round, led by the miss table's field clock gates, whose enables launch from the tag pipeline's query registers on a leaf behind about 70 ps of level-4 wire (clocked 274 ps after the gates at SS), the grant's entry registers on the same leaf, which miss on the context SRAM's read data, and the context SRAM's address. Three ECO attempts (threshold voltage swaps, useful skew with sizing, useful skew for clock gates) have not closed it; the context SRAM's read path needs pipelining, or the tree a rebuild. func_lo misses by -28.9 ps on m_axi_rid into the read FIFO's entry gates (runs/top_eco_round3.rst).
-- Top hold: -8.7 ps at FF on 10 endpoints (7 in scan_shift): the tag pipeline's staged registers on the leaves whose feeding net the third round's port register buffers loaded, and the tag SRAM's addr_in[6] (-1.5 ps at FF with 2.5 ps of setup at SS, so no delay cell fits). The fourth, hold-only round stopped in detailed routing with DRT-1231 and was not run again (runs/top_eco_round3.rst).
+- Top hold: -8.7 ps at FF on 10 endpoints (7 in scan_shift): the tag pipeline's staged registers on the leaves whose feeding net the third round's port register buffers loaded, and the tag SRAM's addr_in[6] (-1.5 ps at FF with 2.5 ps of setup at SS, so no delay cell fits). The fourth round, not the default, mends all but addr_in[6] (-0.8 ps) and adds slew misses on the banks' read data at TT and FF (runs/top_eco_round3.rst).
 - Top slew misses: 15 pins at SS (worst 403.6 ps), 11 at TT and 22 at FF, on nets whose driver has no larger drive or is an SRAM (the banks' read data). core_clk port-register skew is up to 78.9 ps in u_queue3 (limit 44.4 ps): the third round's port register buffers moved 12 late registers but kept u_queue3/write_pointer[1] and three more, whose data have only 8.3 ps of setup (runs/top_eco_round3.rst).
 - Clock tree: flat over both levels at SS, insertion reaches 765.6 ps (limit 595), core-register skew 187.1 ps (limit 100) and cfg_clk insertion 471.6 ps (limit 420), on the final netlists of the top of 679f95e.
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
