@@ -27,9 +27,10 @@ MODES := func_hi func_lo scan_shift
 # scripted trunk with matched taps and local trees, under evaluation).
 TOP_TREE ?= top_tree
 
-# The lane's clock tree stage: cts (the routed lane's) or lane_leaves
-# (leaf buffers under the gates, runs/lane_clock_tree_study.rst).
-LANE_TREE ?= cts
+# The lane's clock tree stage: lane_leaves (leaf buffers under the gates,
+# runs/lane_clock_tree_study.rst and runs/lane_leaves_adopted.rst) or cts
+# (the TritonCTS tree of the lanes signed off before).
+LANE_TREE ?= lane_leaves
 
 # The lane's final stage reads its routed database, or with LANE_ECO=hold
 # the hold ECO made on it (runs/lane_hold_eco.rst).
@@ -223,14 +224,19 @@ $(eval $(call level_stages,bsm_top,top))
 
 # LANE HOLD ECO
 # Extraction runs in a session of its own, because the router stops on
-# untouched nets when the edit session extracts.
+# untouched nets when the edit session extracts. func_lo and scan_shift are
+# read at the fast corner in sessions of their own, and the edit session in
+# func_hi aims higher where they read worse.
 $(LANE)/5_3_eco.inputs: $(LANE)/5_2_route.odb scripts/hold_eco.tcl scripts/common.tcl bsm_lane/eco_reroute_pins.txt \
 		$(flow_sdc_bsm_lane) FORCE
 	$(stamp)
 
 $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.inputs
 	$(call stage,bsm_lane,hold_eco,CORNERS="slow fast" ECO_STEP=extract MODE_SDC=$(MODE_SDC_DIR)/bsm_lane.func_hi.sdc,.extract)
+	$(foreach mode,func_lo scan_shift,$(call stage,bsm_lane,hold_eco,CORNERS=fast ECO_STEP=modes \
+		MODE_SDC=$(MODE_SDC_DIR)/bsm_lane.$(mode).sdc ECO_MODE_LIST=$(LANE)/5_3_eco.$(mode).hold.txt,.$(mode)) &&) true
 	$(call stage,bsm_lane,hold_eco,CORNERS="slow fast" MODE_SDC=$(MODE_SDC_DIR)/bsm_lane.func_hi.sdc \
+		ECO_MODE_LISTS="$(LANE)/5_3_eco.func_lo.hold.txt $(LANE)/5_3_eco.scan_shift.hold.txt" \
 		ECO_REROUTE_FILE=$(CURDIR)/bsm_lane/eco_reroute_pins.txt)
 
 # TOP HOLD ECO

@@ -15,6 +15,23 @@ if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract" } {
   exit
 }
 
+# OTHER MODES
+# Each mode picks its own register for the port delays to count from, so an
+# input's hold can read worse in scan_shift than in func_hi (pix_ready into
+# the pixel port, 6.6 ps). ECO_STEP=modes lists another mode's hold endpoints
+# at the fast corner alone, for the edit session to aim higher there.
+if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "modes" } {
+  read_spef $build/5_2_route.spef
+  set ::clock_tree_built 1
+  read_constraints $::env(MODE_SDC)
+  set file [open $::env(ECO_MODE_LIST) w]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 2.0] {
+    puts $file [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $file
+  exit
+}
+
 # The SPEF is read ahead of the constraints, as at sign-off, because the port
 # delays count from the register nearest the mean clock arrival, picked when
 # the constraints are read.
@@ -86,6 +103,56 @@ foreach path [find_timing_paths -path_delay min -scenes $hold_corner -group_path
 }
 puts "eco: [llength $endpoints] endpoints under $hold_select ps of hold slack at $hold_corner"
 
+set offsets {}
+if { [info exists ::env(ECO_MODE_LISTS)] } {
+  set listed {}
+  foreach endpoint $endpoints {
+    dict set listed [get_full_name [lindex $endpoint 0]] 1
+  }
+  foreach list_file $::env(ECO_MODE_LISTS) {
+    set file [open $list_file]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    foreach line $lines {
+      if { $line eq "" } {
+        continue
+      }
+      lassign $line pin_name other_slack
+      set pin [get_pins -quiet $pin_name]
+      if { [llength $pin] == 0 } {
+        set pin [get_ports $pin_name]
+      }
+      set slack [endpoint_slack $hold_corner min $pin]
+      if { $slack > $other_slack } {
+        set offset [expr {$slack - $other_slack}]
+        if { ![dict exists $offsets $pin_name] || [dict get $offsets $pin_name] < $offset } {
+          dict set offsets $pin_name $offset
+        }
+      }
+      if { ![dict exists $listed $pin_name] } {
+        dict set listed $pin_name 1
+        lappend endpoints [list $pin $slack]
+      }
+      puts [format "eco: %s reads %.2f ps in [file rootname [file tail $list_file]], %.2f ps here" $pin_name $other_slack $slack]
+    }
+  }
+}
+
+# Takes a delay cell out again, joining its load to its input net.
+proc undo_delay_cell { buffer } {
+  set inst [sta::sta_to_db_inst $buffer]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # EDIT
 # Fill comes out and every cell in place is locked, so that legalization
 # moves only the new cells. The fill is noted for later.
@@ -112,6 +179,10 @@ set index 0
 foreach endpoint $endpoints {
   lassign $endpoint pin hold_before
   set pin_name [get_full_name $pin]
+  set aim $hold_aim
+  if { [dict exists $offsets $pin_name] } {
+    set aim [expr {$hold_aim + [dict get $offsets $pin_name]}]
+  }
   set setup_before [expr {$setup_checked ? [endpoint_slack $setup_corner max $pin] : 1e6}]
   if { $setup_before < $setup_floor + $least_setup_cost } {
     puts [format "eco: %s hold %.2f setup %.2f ps has no room for a delay cell" $pin_name $hold_before $setup_before]
@@ -131,7 +202,7 @@ foreach endpoint $endpoints {
       break
     }
     set chosen $cell
-    if { $hold >= $hold_aim } {
+    if { $hold >= $aim } {
       break
     }
   }
@@ -144,6 +215,39 @@ foreach endpoint $endpoints {
   puts [format "eco: %s %s hold %.2f to %.2f setup %.2f to %.2f ps" $pin_name $chosen $hold_before $hold $setup_before $setup]
   lappend inserted [sta::sta_to_db_inst $buffer]
   dict incr cell_counts $chosen
+
+  # The steps between delay cells are coarse (HB2 to HB3 is about 20 ps at
+  # FF), so a pin still under its aim gets a second, smaller cell where setup
+  # allows, starting from an SLVT buffer, the shortest delay there is.
+  if { $hold < $aim } {
+    set second [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+                  -buffer_name hold_eco_${index}_ -net_name hold_eco_net_${index}_]
+    incr index
+    set chosen ""
+    foreach cell [concat [list BUFx2_ASAP7_75t_SL] $delay_cells] {
+      replace_cell $second [lindex [get_lib_cells */$cell] 0]
+      set setup [expr {$setup_checked ? [endpoint_slack $setup_corner max $pin] : 1e6}]
+      if { $setup < $setup_floor } {
+        break
+      }
+      set chosen $cell
+      if { [endpoint_slack $hold_corner min $pin] >= $aim } {
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      undo_delay_cell $second
+      puts "eco: $pin_name has no room for a second cell"
+    } else {
+      replace_cell $second [lindex [get_lib_cells */$chosen] 0]
+      set before $hold
+      set hold [endpoint_slack $hold_corner min $pin]
+      set setup [expr {$setup_checked ? [endpoint_slack $setup_corner max $pin] : 1e6}]
+      puts [format "eco: %s second cell %s hold %.2f to %.2f setup %.2f ps" $pin_name $chosen $before $hold $setup]
+      lappend inserted [sta::sta_to_db_inst $second]
+      dict incr cell_counts $chosen
+    }
+  }
 }
 puts "eco: delay cells $cell_counts"
 report_worst "delay cells in, unrouted"

@@ -113,6 +113,24 @@ foreach item [loads_of $clk] {
     [lindex $item 2] connect $free
   }
 }
+
+# The pixel port's valid registers take pix_ready, whose hold and setup window
+# at the port is about 45 ps wide at FF and SS, and each mode counts the port
+# delays from its own register, 6.4 ps apart. Behind a leaf they came 11 ps
+# after the mean at FF, and no delay cell then fitted in scan_shift. They get
+# a stand-in of their own and no leaf, which clocks them before the mean.
+set port [odb::dbNet_create $block clock_port]
+foreach item [loads_of $free] {
+  if { [regexp {^u_pixel_port\\?/(skid|pix)_valid} [[[lindex $item 2] getInst] getName]] } {
+    [lindex $item 2] disconnect
+    [lindex $item 2] connect $port
+  }
+}
+if { [llength [loads_of $port]] != 2 } {
+  error "expected the pixel port's two valid registers, found [llength [loads_of $port]]"
+}
+buffer_groups $clk [list [loads_of $port]] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_standin_port
+odb::dbNet_destroy $port
 buffer_groups $free [groups_of [loads_of $free] 32] $leaf clock_leaf_free
 buffer_groups $clk [groups_of [loads_of $free] 4] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_standin
 odb::dbNet_destroy $free
