@@ -187,3 +187,52 @@ The lane taps stay matched after routing (356.7 to 360.4 ps from the mux output,
 Crossbar lane 7's data gate sees 613 ps of slew on its clock pin, so its registers come 250 ps after the lanes' and set both the flat insertion and the skew, and the hold misses follow them.
 Taps 3 is therefore not adopted, and the default stays ``top_tree``.
 The next tap run has to drive each gate's clock pin from a buffer beside it, keep the PLL pins' input buffers, and be judged at global route on gate clock slew as well as arrivals.
+
+Taps 4 (tree, global route)
+---------------------------
+
+The fourth tap run took the findings of taps 3 at the trunk, which placement and global route both read at 365 to 390 ps against a budget of 230 ps.
+At SS a BUFx24 stage costs about 24 ps before its wire (Liberty, 23 fF load), so the trunk's time is mostly stages, and its wire is cheap only on M6 and M7 at twice the width.
+Changes, all in ``top_taps.tcl`` and ``top_global_route.tcl``:
+
+- two trunk segments of 150 um to the centre and no h0 buffer, so six buffers from the mux to a lane tap instead of nine;
+- while global route runs, the nets under the trunk rule are its only clock nets, on M6 and M7, and the other clock nets route as signals (the router has one layer range for all clock nets);
+- the PLL pins keep the tree builder's input buffers, which the port-buffer check asks for;
+- a fanout limit of 8 instead of 4 under the local roots, whose trees were four levels deep;
+- an equal delay on all eight lane gates where the top's registers come later on average than the lanes'.
+
+The run was made in a scratch folder on the placement of the present RTL with the previous lane's committed views (the TritonCTS lane, mean 198.7 ps), at 6 threads, while the leaf-buffer lane was being routed, so its figures compare with taps 3 and not with the adopted lane.
+
+.. code-block:: text
+
+   segment  mux output to tap lane7       383.8 ps (tap at 451.5)       (tree stage, placement parasitics)
+   segment    tap to top registers: mean 260.1, latest 409.5 ps (767 registers)   (lane5)
+   segment  cfg_clk registers: mean 414.5, latest 489.2 ps (385)
+   lane gates: lane registers 655.2 ps, top registers 655.5 ps, 0 delay buffers each
+   worst slack min -417.73   ->  -225.03 after hold repair (363 buffers, RSZ-0066)
+   worst slack max -304.46   (global route, before repair)
+   [ERROR GRT-0183] Net clock_leaf_lane4_net_26: heap underflow during 3D maze routing.
+
+The trunk's layers were judged apart from the stage, by global route and its parasitics on the run's tree-stage database, once with the trunk on M6 and M7 and once on M4 to M7 as before (an own session, not a flow target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route parasitics, func_hi SS
+     - trunk on M4 to M7
+     - trunk on M6 and M7
+   * - mux output to lane taps
+     - 384.2 to 385.6 ps
+     - 358.7 to 361.8 ps
+   * - mux output to the centre tap
+     - 314.5 ps
+     - 303.8 ps
+   * - cfg_clk registers, latest
+     - 503.1 ps
+     - 461.6 ps
+
+The upper layers took 24 ps off the trunk on these parasitics, which do not see the double width, and the trunk stays 130 ps over its budget.
+The local trees with fanout 8 brought the tap means to 233 to 287 ps, but the latest registers of lanes 1, 2 and 5 are still 380 to 470 ps below their taps, behind gates whose leaves lie far apart.
+Hold at the tree stage was far worse than in taps 3 (-417.7 ps at ``u_bank1/bus_data[104]`` SI, against 2,176 buffers that cleared taps 3), setup at global route was -304 ps before repair, and the route after repair stopped with GRT-0183 on a leaf net.
+Taps 4 is not adopted.
+The trunk needs fewer stages than even six BUFx24 can give, or a mesh or spine on M8 and M9, and the gated registers far from their taps need gates of their own near them; neither was tried here.

@@ -18,8 +18,45 @@ set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
 
+# TRUNK LAYERS
+# The router has one layer range for every clock net, and left the tap tree's
+# trunk on M4 to M6 (0.7% of M7 used), where its double width gained nothing
+# (runs/top_clock_taps.rst). While it routes, the nets under the trunk rule
+# are the only clock nets, on M6 and M7, and the other clock nets route as
+# signals. A top without the rule routes as before.
+proc route_global { args } {
+  global max_layer
+  set others {}
+  set trunk 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [$rule getName] eq "clock_trunk" } {
+      incr trunk
+    } else {
+      lappend others $net
+    }
+  }
+  if { $trunk > 0 } {
+    foreach net $others {
+      $net setSigType SIGNAL
+    }
+    set_routing_layers -signal M2-$max_layer -clock M6-$max_layer
+    puts "trunk layers: $trunk nets on M6-$max_layer, [llength $others] other clock nets as signals"
+  }
+  global_route {*}$args
+  if { $trunk > 0 } {
+    foreach net $others {
+      $net setSigType CLOCK
+    }
+    set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  }
+}
+
 if { $step == "setup" } {
-  global_route -congestion_report_file $build/5_0_grt.congestion.rpt -verbose
+  route_global -congestion_report_file $build/5_0_grt.congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_tns
@@ -50,7 +87,7 @@ if { $step == "setup" } {
 # ROUTE AGAIN
 # The incremental route after repair ended with congestion (GRT-0116) where
 # the first route had none, so the top is routed again whole.
-global_route -congestion_report_file $build/$result.congestion.rpt -verbose
+route_global -congestion_report_file $build/$result.congestion.rpt -verbose
 check_placement -verbose
 check_antennas
 
@@ -67,5 +104,16 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -violators
+
+# TAP TREE SEGMENTS
+# The trunk's layers show only in global-route parasitics, so a tap tree's
+# segments are printed here, with the slow corner alone.
+if { $step == "setup" && [[ord::get_db_block] findInst clock_root] != "NULL" } {
+  source [file dirname [info script]]/clock_procs.tcl
+  set file [open $::env(BUILD_DIR)/bsm_lane/bsm_lane_clock_slow.txt]
+  set lane_insertion [string trim [read $file]]
+  close $file
+  puts [report_clock_segments $lane_insertion]
+}
 
 write_db $build/$result.odb

@@ -243,19 +243,21 @@ foreach inverter $between {
 place_beside $cfg_tmux $previous
 
 # TRUNK
-# From the root buffer beside the mux, four segments of 75 um reach the die
-# centre. An H-tree of equal segments (two of 73, then 73 and 36 um) reaches a tap
+# From the root buffer beside the mux, two segments of 150 um reach the die
+# centre. An H-tree of equal segments (146, 73 and 36 um) reaches a tap
 # buffer beside each lane gate, so that the eight taps are matched by
 # construction. A branch from the centre feeds the taps of the scheduler and
-# bank row and of the fill path.
+# bank row and of the fill path. At SS a BUFx24 stage costs about 24 ps
+# before its wire, which on M6 at twice the width is about 16 ps for 150 um,
+# so the trunk has few, long segments, and global route keeps it on M6 and M7.
 set root [clock_buffer clock_root $mux_net [expr {$mux_x / double($dbu) + 1.0}] [expr {$mux_y / double($dbu)}] BUFx24_ASAP7_75t_SL]
 foreach iterm $divider_pins {
   $iterm connect $root
 }
 set trunk_nets [list $root]
 set net $root
-for {set step 1} {$step <= 4} {incr step} {
-  set net [clock_buffer clock_trunk_$step $net [expr {$trunk_x0 + ($centre_x - $trunk_x0) * $step / 4.0}] $trunk_y BUFx24_ASAP7_75t_SL]
+for {set step 1} {$step <= 2} {incr step} {
+  set net [clock_buffer clock_trunk_$step $net [expr {$trunk_x0 + ($centre_x - $trunk_x0) * $step / 2.0}] $trunk_y BUFx24_ASAP7_75t_SL]
   lappend trunk_nets $net
 }
 set trunk_end $net
@@ -270,12 +272,7 @@ for {set tier 1} {$tier <= 2} {incr tier} {
       foreach engine $part {
         set x [expr {$x + [lindex $gate_x $engine] / [llength $part]}]
       }
-      set input $net
-      if { $tier == 1 } {
-        set input [clock_buffer clock_h0_[lindex $part 0] $net [expr {($centre_x + $x) / 2.0}] $trunk_y BUFx24_ASAP7_75t_SL]
-        lappend trunk_nets $input
-      }
-      set output [clock_buffer clock_h${tier}_[lindex $part 0] $input $x $trunk_y BUFx24_ASAP7_75t_SL]
+      set output [clock_buffer clock_h${tier}_[lindex $part 0] $net $x $trunk_y BUFx24_ASAP7_75t_SL]
       lappend trunk_nets $output
       lappend next [list $output $part]
     }
@@ -430,34 +427,19 @@ foreach inst $held {
 # LOCAL TREES
 # The tree builder builds only the local roots, the cfg root and the fab
 # root, with the gates and stand-ins as sinks. Its leaf buffers take up to 15
-# sinks unless a fanout limit is set, so the limit is 4 while it runs.
+# sinks unless a fanout limit is set. A limit of 4 gave local trees of four
+# levels, 271 ps from tap to the mean register, so the limit is 8.
 set tree_nets {}
 foreach net [concat $local_nets [list $cfg_root $fab_root]] {
   lappend tree_nets [$net getName]
 }
-set_max_fanout 4 [current_design]
+set_max_fanout 8 [current_design]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL \
   -clk_nets [join $tree_nets " "] -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
 set_max_fanout 10000 [current_design]
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
-}
-
-# PLL PINS
-# The PLL pins drive the mux's source gates and their select synchronizers
-# directly, all at the west edge.
-foreach port {pll_hi_clk pll_lo_clk} {
-  set names {}
-  foreach inst [$block getInsts] {
-    if { [string match clkbuf_*_${port} [$inst getName]] } {
-      lappend names [$inst getName]
-    }
-  }
-  if { [llength $names] > 0 } {
-    remove_buffers {*}$names
-  }
-  puts "$port: [llength $names] tree buffers removed"
 }
 
 # SCAN CLOCK TO THE FAB TEST MUX
@@ -572,6 +554,23 @@ foreach tap $taps {
   }
 }
 puts "tap balance: $balance_added delay buffers"
+
+# Where the top's registers come later than the lanes' on average, every
+# lane gate gets the same delay, which keeps the lanes matched.
+set registers {}
+foreach name [dict keys $local_roots] {
+  lappend registers {*}[registers_below [dict get $local_roots $name]]
+}
+set lanes [expr {[mean_clock_at_pins [get_pins u_lane*/clk]] + $lane_insertion}]
+set top [mean_clock_at_pins $registers]
+set count [expr {int(($top - $lanes) / 16.0)}]
+for {set engine 0} {$engine < 8} {incr engine} {
+  for {set delay 0} {$delay < $count} {incr delay} {
+    delay_pin [[lindex $gates $engine] findITerm CLK] clock_delay_lane$engine
+  }
+}
+puts [format "lane gates: lane registers %.1f ps, top registers %.1f ps, %d delay buffers each" $lanes $top [expr {max(0, $count)}]]
+estimate_parasitics -placement
 
 # SRAM CLOCK DRIVERS
 # Each SRAM gets a driver of its own beside its clock pin, on its nearest
