@@ -19,6 +19,7 @@ Each bank drives its own 128-bit bus across the die, and the lane's select regis
 The lane decodes one row per cycle into its staging ring and delivers each row in the cycle after it is written.
 
 A miss allocates a victim way, writes the new key with the fill-pending state, and issues one AXI4 burst of four beats with ARID equal to the engine number.
+Each R beat is registered on fab_clk as it is taken, and in the next fab cycle it is counted against its ID and written into the R FIFO to the core.
 Beats are placed into their bank slots by ID and beat number as they arrive, and on RLAST the tag becomes valid unless a beat erred.
 The requests that waited for the fill then repeat their lookup and hit.
 
@@ -45,7 +46,7 @@ Units
      - one fakeram7_128x64, two 64-bit words per channel, 64 valid bits in cfg flops
    * - fill path
      - top
-     - AXI4 read master on fab_clk, asynchronous FIFOs to the core, per-ID beat counters
+     - AXI4 read master on fab_clk, an input register on the R channel, asynchronous FIFOs to the core, per-ID beat counters
    * - banks
      - top
      - eight fakeram7_256x256, each with a 128-bit beat register and a 128-bit hold register
@@ -374,3 +375,19 @@ From here on an RTL change needs a reason from a report, a review finding or a f
 
 The top's outline follows from 52% utilization of its own cells after the scan swap (5,984 um2), the taps, the ten SRAMs and the eight lane outlines (90,167 um2 together).
 The lane's follows from 58% of its cells after the swap (4,641 um2).
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Each RTL change after freeze is listed here with the report that gave its reason.
+The bench, coverage and mutants are run again on every such change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - checks on the RTL
+   * - An input register on the AXI4 R channel in ``bsm_fill``. Every m_axi_r* input ends at a plain register on the gated fab clock, and the per-ID state and the R FIFO take the beat from it in the next fab cycle, so a fill takes one fab cycle more and the hit path is unchanged. RREADY also keeps room in the R FIFO for the staged beat. The bench's clock-switch run now also sends R beats back to back across a switch, which runs the R FIFO full.
+     - Setup in func_lo at SS read -28.9 ps on 3 endpoints, from m_axi_rid through the per-ID state and the push logic into the R FIFO's entry clock gates. These gates are clocked ahead of the fab registers that the port budget counts from, so the path had about half a fab_clk period (*Top ECO, third and fourth rounds*, section Result, runs/top_eco_round3.rst, and the pending row bsm_top:slack:setup/func_lo/SS).
+     - The top's bench passes all ten runs (128.00 pixels per cycle, hit latency 17 cycles), coverage reaches 99.6% of lines and 98.9% of branches, and the mutant check catches 27 of 30 and 19 of 20 (build/signoff/top_rtl). The lane's bench and coverage pass (build/signoff/lane_rtl). No synthesis, placement or routing run has this change yet.

@@ -74,6 +74,7 @@ module bsm_fill (
   logic [2:0]          ar_head_id;
   logic [39:7]         ar_head_addr;
 
+  logic                r_full;
   logic                r_push;
   logic                r_pop;
   logic                r_empty;
@@ -110,7 +111,7 @@ module bsm_fill (
     .write_rst_n  (fab_pointer_rst_n),
     .write_enable (r_push),
     .write_data   (r_push_data),
-    .write_full   (),
+    .write_full   (r_full),
     .write_used   (r_used),
     .read_clk     (core_clk),
     .read_rst_n   (core_pointer_rst_n),
@@ -178,6 +179,8 @@ module bsm_fill (
   // The fab register banks stop when no read is outstanding and both FIFOs
   // are empty. Every event that wakes them comes from the free-running side
   // (a pointer synchronizer or a reset view), so the gate opens in time.
+  // A stray beat left in the R input stage when the gate stops is dropped at
+  // the next edge, because no read can be outstanding before that edge.
   logic       fab_gclk;
   logic       fab_enable;
   logic       arvalid_q;
@@ -242,17 +245,43 @@ module bsm_fill (
     end
   end
 
+  // R INPUT STAGE
+  // Every R input is registered here first, so no path from the m_axi_r*
+  // pins reaches the per-ID state or the R FIFO's entry clock gates, which
+  // are clocked ahead of the fab registers that the port budget counts from.
+  // The stage holds a beat for one cycle only, since flow control keeps room
+  // for it in the FIFO.
+  logic         r_fire;
+  logic         r_stage_valid;
+  logic [2:0]   r_stage_id;
+  logic [1:0]   r_stage_resp;
+  logic         r_stage_last;
+  logic [255:0] r_stage_data;
+
+  assign r_fire = m_axi_rvalid & m_axi_rready;
+
+  always_ff @(posedge fab_gclk) begin
+    if (!fab_rst_sync_n)
+      r_stage_valid <= 1'b0;
+    else
+      r_stage_valid <= r_fire;
+  end
+
+  always_ff @(posedge fab_gclk) begin
+    r_stage_id   <= m_axi_rid;
+    r_stage_resp <= m_axi_rresp;
+    r_stage_last <= m_axi_rlast;
+    r_stage_data <= m_axi_rdata;
+  end
+
   // PER-ID READ STATE
-  // Beats go from the port straight into the R FIFO, whose entries are the
-  // port register. A read issued before a core reset is marked stale and its
-  // beats are dropped up to RLAST. Beats of an ID with no read outstanding are
-  // taken and dropped.
+  // Staged beats go into the R FIFO. A read issued before a core reset is
+  // marked stale and its beats are dropped up to RLAST. Beats of an ID with
+  // no read outstanding are taken and dropped.
   logic [1:0] beat_count [0:7];
-  logic       r_fire;
   logic       beat_live;
 
-  assign r_fire    = m_axi_rvalid & m_axi_rready;
-  assign beat_live = r_fire & outstanding[m_axi_rid];
+  assign beat_live = r_stage_valid & outstanding[r_stage_id];
 
   always_ff @(posedge fab_gclk) begin
     if (!fab_rst_sync_n) begin
@@ -265,9 +294,9 @@ module bsm_fill (
         if (core_view)
           stale[id] <= stale[id] | outstanding[id];
 
-        if (beat_live && m_axi_rid == 3'(id)) begin
+        if (beat_live && r_stage_id == 3'(id)) begin
           beat_count[id] <= beat_count[id] + 2'd1;
-          if (m_axi_rlast) begin
+          if (r_stage_last) begin
             beat_count[id]  <= '0;
             outstanding[id] <= 1'b0;
             stale[id]       <= 1'b0;
@@ -283,18 +312,18 @@ module bsm_fill (
     end
   end
 
-  assign r_push      = beat_live & ~stale[m_axi_rid] & fab_fifo_ok;
-  assign r_push_data = {m_axi_rid, beat_count[m_axi_rid], m_axi_rlast, (m_axi_rresp != 2'd0), m_axi_rdata};
+  assign r_push      = beat_live & ~stale[r_stage_id] & fab_fifo_ok;
+  assign r_push_data = {r_stage_id, beat_count[r_stage_id], r_stage_last, (r_stage_resp != 2'd0), r_stage_data};
 
   // R FLOW CONTROL
-  // Ready for the next cycle is given only while the FIFO can take the beat
-  // being taken now and one more. While the FIFO is down every beat is
-  // dropped, so ready stays high.
-  logic room_for_one;
-  logic room_for_two;
+  // Ready for the next cycle is given only while the FIFO has room for every
+  // beat that can still reach it: the beat in the stage, a beat taken now
+  // while ready is high, and one more. Ready is counted rather than the
+  // transfer, so no R input reaches this register. While the FIFO is down
+  // every beat is dropped, so ready stays high.
+  logic [ADDR_BITS:0] r_claimed;
 
-  assign room_for_one = r_used <= (ADDR_BITS + 1)'(DEPTH - 1);
-  assign room_for_two = r_used <= (ADDR_BITS + 1)'(DEPTH - 2);
+  assign r_claimed = r_used + (ADDR_BITS + 1)'(r_stage_valid) + (ADDR_BITS + 1)'(rready_q);
 
   always_ff @(posedge fab_gclk) begin
     if (!fab_rst_sync_n)
@@ -302,7 +331,7 @@ module bsm_fill (
     else if (!fab_fifo_ok)
       rready_q <= 1'b1;
     else
-      rready_q <= r_fire ? room_for_two : room_for_one;
+      rready_q <= r_claimed < (ADDR_BITS + 1)'(DEPTH);
   end
 
   // AXI4 OUTPUTS
@@ -313,5 +342,12 @@ module bsm_fill (
   assign m_axi_arsize  = 3'd5;
   assign m_axi_arburst = 2'd1;
   assign m_axi_rready  = rready_q & fab_rst_async_n;
+
+  // CHECKS
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst_sync_n)
+      assert (!(r_push && r_full))
+        else $error("R beat pushed into a full FIFO");
+  end
 
 endmodule
