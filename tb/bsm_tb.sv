@@ -2072,6 +2072,26 @@ module bsm_tb;
       expect_register(STATUS, 32'h1, 32'h3, "STATUS in func_hi");
       core_cycles(between(50, 150));
     end
+
+    // R beats back to back across a clock switch
+    // Fills are held at the AR port and then let go together, so that their beats come
+    // back to back. The core clock stops for several fab cycles at the switch, and in
+    // func_lo the core takes beats slower than the fabric sends them, so the R FIFO
+    // runs full.
+    memory_interleave = 1;
+    memory_latency_min = 30;
+    memory_latency_max = 30;
+    for (int round = 0; round < 8; round++) begin
+      memory_arready_percent = 0;
+      for (int engine = 0; engine < ENGINES; engine++)
+        send(engine, absent_key(0, 4));
+      core_cycles(300);
+      memory_arready_percent = 100;
+      #(30.0 + 0.1 * below(200));
+      clk_sel = !clk_sel;
+      wait_ack(clk_sel);
+      core_cycles(between(100, 150));
+    end
     u_monitor.phase_check_on = 0;
     stop_traffic();
     drain();
