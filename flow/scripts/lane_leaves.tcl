@@ -84,7 +84,9 @@ proc buffer_groups { net groups master prefix } {
 # every gate drives leaf buffers at the centroids of compact groups of its
 # registers and sits at the centroid of its leaves. A gate with three leaves
 # or fewer gets the smaller ICGx4DC, so that every gate stage has about the
-# same delay, because the tree above cannot see below the gates.
+# same delay, because the tree above cannot see below the gates. A gate
+# drives at most 12 leaves. With 8, the pair gate's 301 registers had leaves
+# of 38 and clock slew of 63.4 ps at TT (limit 60 ps).
 set leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set small_gate [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_L]
@@ -94,7 +96,7 @@ foreach gate [$block getInsts] {
   }
   set gated [[$gate findITerm GCLK] getNet]
   set loads [loads_of $gated]
-  set size [expr {max(32, ([llength $loads] + 7) / 8)}]
+  set size [expr {max(32, ([llength $loads] + 11) / 12)}]
   set name [regsub -all {[\\\[\]/.]+} [$gate getName] _]
   set points [buffer_groups $gated [groups_of $loads $size] $leaf clock_leaf_$name]
   $gate swapMaster [expr {[llength $points] <= 3 ? $small_gate : $large_gate}]
@@ -118,7 +120,8 @@ foreach item [loads_of $clk] {
 # at the port is about 45 ps wide at FF and SS, and each mode counts the port
 # delays from its own register, 6.4 ps apart. Behind a leaf they came 11 ps
 # after the mean at FF, and no delay cell then fitted in scan_shift. They get
-# a stand-in of their own and no leaf, which clocks them before the mean.
+# a stand-in and a leaf of their own, which clocks them before the mean. With
+# no leaf they came 50 ps early at SS, over the port registers' skew limit.
 set port [odb::dbNet_create $block clock_port]
 foreach item [loads_of $free] {
   if { [regexp {^u_pixel_port\\?/(skid|pix)_valid} [[[lindex $item 2] getInst] getName]] } {
@@ -129,6 +132,7 @@ foreach item [loads_of $free] {
 if { [llength [loads_of $port]] != 2 } {
   error "expected the pixel port's two valid registers, found [llength [loads_of $port]]"
 }
+buffer_groups $port [list [loads_of $port]] $leaf clock_leaf_port
 buffer_groups $clk [list [loads_of $port]] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_standin_port
 odb::dbNet_destroy $port
 buffer_groups $free [groups_of [loads_of $free] 32] $leaf clock_leaf_free
