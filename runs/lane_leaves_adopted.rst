@@ -19,9 +19,32 @@ A first run of the new ECO below, on the old tree, showed that no cell fitted: s
 Fix
 ---
 
-* ``lane_leaves.tcl``: the two valid registers get a stand-in buffer of their own on the clk tree, with no leaf below it, so they are clocked before the mean and the window moves towards setup, where the path had room.
-* ``hold_eco.tcl``: func_lo and scan_shift are read at FF in sessions of their own (``ECO_STEP=modes``), their endpoints under 2 ps join the list, and the edit session in func_hi aims higher by the difference for each endpoint. Where the first cell leaves an endpoint under its aim, a second, smaller cell goes in front of it if setup allows.
-* ``eco_reroute_pins.txt``: the ECO's first route stopped with DRT-1231 at ``u_staging/g_slot[5].row[86]/D``, whose net is now routed again; the second run routed clean.
+* ``lane_leaves.tcl``: the two valid registers get a stand-in and a leaf of their own on the clk tree, so they are clocked before the mean and the window moves towards setup, where the path had room.
+* ``hold_eco.tcl``: func_lo and scan_shift are read at FF in sessions of their own (``ECO_STEP=modes``), their endpoints under 2 ps join the list, and the edit session in func_hi aims higher by the difference for each endpoint. Where the first cell leaves an endpoint under its aim, a second, smaller cell (from an SLVT BUFx2 up) goes in front of it if setup allows.
+* ``eco_reroute_pins.txt``: the ECO's route stopped twice with DRT-1231, at ``u_staging/g_slot[5].row[86]/D`` and ``u_staging/g_slot[0].row[63]/D``, whose nets are now routed again.
+
+A first build gave the two valid registers a stand-in with no leaf.
+The flow's reports met every mode (func_hi SS setup +14.3 ps, scan_shift FF hold +4.2 ps), but its sign-off run (build/signoff/bsm_lane, not recorded) failed the clocks group on two items:
+
+.. code-block:: text
+
+   fail port_skew/func_hi/SS/core_clk: 0.04977 ns (at most 0.044445), u_pixel_port/skid_valid$_SDFFE_PP0P_/CLK at 0.1214, mean 0.1712; 2 of 355 port registers over
+   fail slew/func_hi/TT: 63.355 ps (at most 60), u_unpack/release_buffer[0]$_DFF_P_/CLK; 3 of 7273 pins over
+
+The valid registers came 50 ps before the mean at SS, and the pair gate's 301 registers hung on 8 leaves of 38.
+The second build put a leaf under the valid registers' stand-in and lets a gate drive up to 12 leaves, which gives the pair gate 10 leaves of 31.
+The slew at TT had been there since the leaf tree was first routed (65.2 ps at SS in runs/lane_leaves_routed.rst), where no sign-off run had read it.
+
+The second build's sign-off run (not recorded) passed the clocks group and failed electrical alone, on one data net:
+
+.. code-block:: text
+
+   fail slew/func_hi/FF: 20 pins over; worst _38697_/C 0.3354 ns (at most 0.32), _39140_/A1 0.3354 ns (at most 0.32)
+
+The net is a placement buffer's output with 83 loads (``place3449``, fed by ``u_unpack/pair_offsets[12]`` through an inverter), which global route's repair had left under the limit and detailed routing made longer.
+The hold ECO now ends with a slew step: every data net within 15 ps of the limit at either corner, on the routed database's parasitics, gets a BUFx10 in front of the half of its loads farthest from its driver.
+On this database that split net3448 alone (42 of 83 loads), and the route after the ECO was clean.
+The abutting cells' nets are routed again with the new cells, so the lane's Liberty changed in the last digits (the mean clock arrival by 0.003 ps), and the top was started again on it.
 
 Results
 -------
@@ -31,38 +54,36 @@ Results
 
    * - stage, figure
      - leaf lane before (runs/lane_leaves_routed.rst)
-     - adopted lane (this run)
+     - adopted lane (second build with the slew step)
    * - tree, setup after repair / hold after repair
      - +12.8 / -15.9 ps
-     - +3.9 / +1.2 ps (1,876 hold buffers)
-   * - global route after repair, setup / hold
-     - +6.9 / -13.2 ps
-     - +5.6 / -8.4 ps, no overflow, 253,839 um
+     - +11.5 / +1.3 ps
    * - detailed route
      - 0 violations, 22 min
-     - 0 violations, 23 min
+     - 0 violations
    * - hold ECO
      - 160 endpoints, 160 cells, func_hi only
-     - 193 endpoints (func_hi 160, func_lo and scan_shift 1 more), 193 cells (182 BUFx2, 9 HB2, 2 HB3), no second cell needed
+     - 197 endpoints, 200 cells (189 BUFx2, 8 HB2, 2 HB1, one SLVT BUFx2 as a second cell on skid_valid); skid_valid and pix_valid read 6.5 ps worse in scan_shift than in func_hi; one slew buffer
    * - func_hi SS setup / FF hold
      - +5.5 / +1.9 ps
-     - +14.3 / +1.8 ps
+     - +2.0 ps (pix_ready into skid_valid) / +1.9 ps
    * - func_lo SS setup / FF hold
      - +231.6 / +1.9 ps
-     - +239.1 / +1.8 ps
+     - +238.0 / +1.9 ps
    * - scan_shift FF hold
      - -4.7 ps (1 endpoint)
-     - +4.2 ps
+     - +3.6 ps
    * - cells, SLVT share
      - 27,770, 8.6%
-     - 27,789, 8.6%
+     - 27,768, 8.6%
    * - mean clock arrival for the top at SS (views)
      - 152.5 ps
-     - 152.4 ps
+     - 154.1 ps
 
 The figures are the flow's final reports (``lane-final-timing``, build/flow/bsm_lane/6_final.*.timing.txt), one corner and one mode a session.
 The lane's abstract is the same file as before, line for line.
 Its Liberty at the three corners changed, so the committed views change with it, and the top has to be built again on them.
+The valid registers' setup from pix_ready is now the lane's worst path, at +2.0 ps, because the second cell that skid_valid needed for scan_shift costs about twice its hold gain in setup.
 
 Not run here
 ------------

@@ -47,4 +47,5 @@ top_eco_round2,bsm_top,second ECO round with useful skew (66 buffers on 22 leaf 
 lane_leaves_routed,bsm_lane,final with leaf buffers under the row gates (LANE_TREE=lane_leaves) and the hold ECO (160 cells); flow final reports; 0 router violations; scan_shift FF hold -4.7 ps on pix_valid,5.5,0,-4.7,0,0,4995
 top_eco_round3,bsm_top,third ECO round with port register clock buffers (4) and useful skew (19 buffers in 12 chains) and hold cells (391); whole sign-off run SIGNOFF OPEN with 27 checks passing; 0 router violations; fourth (hold-only) round stopped with DRT-1231,-65.8,-1857,-8.7,0,pass (397 of 1984 windows),7787
 top_eco_round4,bsm_top,fourth ECO round for hold (54 endpoints given delay cells; second run after a DRT-1231 stop); sign-off slack electrical and clocks groups; 0 router violations; not the default,-65.6,-1883,-0.8,0,not run,not recorded
-lane_leaves_adopted,bsm_lane,final with leaf buffers and the pixel port valid registers on a stand-in of their own; hold ECO reading func_lo and scan_shift as well (193 cells); flow final reports; 0 router violations,14.3,0,1.8,0,0,not recorded
+lane_leaves_adopted,bsm_lane,first build: final with leaf buffers and the pixel port valid registers on a stand-in of their own; hold ECO reading func_lo and scan_shift as well (193 cells); flow final reports; 0 router violations; sign-off failed port-register skew and TT clock slew,14.3,0,1.8,0,0,not recorded
+lane_leaves_adopted,bsm_lane,second build: final with a leaf under the valid registers' stand-in and up to 12 leaves a gate; hold ECO (200 cells) and its slew step (1 buffer); flow final reports; 0 router violations,2.0,0,1.9,0,0,not recorded

@@ -250,6 +250,69 @@ foreach endpoint $endpoints {
   }
 }
 puts "eco: delay cells $cell_counts"
+
+# SLEW
+# Routing can make a data net longer than global route planned: a placement
+# buffer with 83 loads read 335 ps of slew at FF in sign-off (limit 320 ps).
+# Each net within slew_margin of the limit at either corner gets a buffer in
+# front of the half of its loads farthest from its driver.
+set slew_margin 15.0
+proc timing_pin { iterm } {
+  set inst [sta::find_instance [[$iterm getInst] getName]]
+  return [$inst find_pin [[$iterm getMTerm] getName]]
+}
+set slew_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if { [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew < 320.0 - $slew_margin } {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if { [$net getSigType] ne "CLOCK" && (![dict exists $slew_nets $net] || [dict get $slew_nets $net] < $slew) } {
+    dict set slew_nets $net $slew
+  }
+}
+set slew_count 0
+dict for {net slew} $slew_nets {
+  set net_name [$net getName]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { [$iterm isOutputSignal] } {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 } {
+    puts [format "eco: net %s at %.1f ps has no loads to split" $net_name $slew]
+    continue
+  }
+  lassign $driver driver_x driver_y
+  set sorted [lsort -real -index 3 [lmap load $loads {
+    lassign $load x y iterm
+    list $x $y $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach load $far {
+    set centre_x [expr {$centre_x + [lindex $load 0] / double([llength $far])}]
+    set centre_y [expr {$centre_y + [lindex $load 1] / double([llength $far])}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx10_ASAP7_75t_[lindex $vt_tags 0] \
+                -load_pins [lmap load $far {timing_pin [lindex $load 2]}] \
+                -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
+                -buffer_name slew_eco_${slew_count}_ -net_name slew_eco_net_${slew_count}_]
+  lappend inserted [sta::sta_to_db_inst $buffer]
+  puts [format "eco: net %s at %.1f ps split, %d of %d loads behind a buffer" $net_name $slew [llength $far] [llength $loads]]
+  incr slew_count
+}
 report_worst "delay cells in, unrouted"
 
 detailed_placement
