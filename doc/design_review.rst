@@ -177,8 +177,8 @@ These cases were found by reading the first routed databases and their sign-off 
    * - C2
      - The lane's tree takes 235 to 272 ps from its pin against 165 ps planned, so the lane alone uses half of the 595 ps insertion limit.
      - serious
-     - Leaf buffers under each row gate, sized gates and a tree only above the gates (209 ps latest, 157 ps mean at placement). The lane is not rebuilt with it yet.
-     - runs/lane_clock_tree_study.rst; routed in a build folder of its own (runs/lane_leaves_routed.rst): latest register 179.4 ps after the lane pin at SS (227.0 ps for the current lane), mean for the top 152.5 ps (198.7 ps), 270 clock buffers (1,240 and 472 dummy loads), setup met in every mode, but hold -4.7 ps on pix_valid in scan_shift at FF, which the lane's hold ECO, reading func_hi only, does not see; not adopted, so open
+     - Leaf buffers under each row gate, sized gates and a tree only above the gates (209 ps latest, 157 ps mean at placement), now the lane's default (``LANE_TREE=lane_leaves``). The pixel port's valid registers have a leaf of their own, a gate drives up to 12 leaves, and the hold ECO also reads func_lo and scan_shift and splits data nets near the slew limit.
+     - runs/lane_clock_tree_study.rst, runs/lane_leaves_routed.rst (latest register 179.4 ps after the lane pin at SS, against 227.0 ps for the TritonCTS lane), runs/lane_leaves_adopted.rst (rebuilt: mean for the top 154.1 ps at SS, against 198.7 ps; its whole sign-off run ends in SIGNOFF PASS, setup +2.0 ps, hold +1.9 ps); the lane segment is inside the plan's 250 ps but above the 165 ps first planned
    * - C3
      - cfg_clk reaches its registers at 491.8 ps (limit 420 ps), and the divider sat on the trunk's first buffer.
      - moderate
@@ -192,7 +192,7 @@ These cases were found by reading the first routed databases and their sign-off 
    * - C5
      - Setup -132.8 ps in func_hi, with a 99 ps hold buffer on the worst launch, and 35 ps lost from global to detailed route.
      - serious
-     - Parasitic estimates fitted to the extraction (not sourced by the flow yet); the tap tree takes most hold buffers away. The top's ECO stage makes the hold cells on failing setup paths plain buffers and gives their endpoints delay cells of their own (``TOP_ECO=hold``). No RTL change has been made.
+     - Parasitic estimates fitted to the extraction (not sourced by the flow yet); the tap tree takes most hold buffers away. The top's ECO stage makes the hold cells on failing setup paths plain buffers and gives their endpoints delay cells of their own (``TOP_ECO=hold``). After freeze, an input register on the AXI4 R channel takes m_axi_rid and the other R inputs off the read FIFO's entry gates (doc/plan.rst, Changes after freeze); the context SRAM's read path is not pipelined.
      - runs/rc_fit.rst, runs/top_clock_taps.rst, runs/top_hold_eco.rst (routed top before its ECO: -117.6 ps func_hi on 430 endpoints, -23.6 ps func_lo, worst from the context SRAM, clocked 108 ps after the registers that capture its read data); runs/top_eco_swaps.rst: the ECO stage also swaps every data cell on paths under 5 ps of setup to its SLVT twin (838 cells), and sign-off reads -101.2 ps on 199 endpoints in func_hi (was -117.5 on 420) and -28.1 ps in func_lo (build/signoff/bsm_top_eco2). The context SRAM misses setup both into it (-57 ps) and out of it (-85 ps), so no clock offset mends it; open The second ECO round delays the clocks of registers whose data misses setup where the paths after them have room (66 buffers on 22 leaf nets) and sizes up cells on failing paths: sign-off's groups read -62.8 ps on 124 endpoints, TNS -2.4 ns (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst), now led by the miss table's clock gates, the grant and the context SRAM's address. The third round adds useful skew for clock gates with their registers and a second grouping; no gate had room, and sign-off's whole run reads -65.8 ps on 89 endpoints, TNS -1.86 ns (build/signoff/bsm_top, runs/top_eco_round3.rst). The gates' enables launch from a leaf behind about 70 ps of level-4 wire, clocked 274 ps after the gates at SS, and the same leaf clocks grant registers that miss on the context SRAM's read data; open.
    * - C6
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.

@@ -88,5 +88,21 @@ The valid registers' setup from pix_ready is now the lane's worst path, at +2.0 
 Not run here
 ------------
 
-* Sign-off on this lane is recorded in runs/signoff.csv once its whole run ends.
 * Clock arrivals at each register were not read in an own session this time, so the latest and mean figures of runs/lane_leaves_routed.rst stand for the tree, apart from the two valid registers.
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record`` on this database (build/signoff/bsm_lane, commit 96aa93f) ends in SIGNOFF PASS, with 28 checks passing:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  drc          3 of 3 items passed     (36 of the die's 98 windows)
+   PASS  mutants      2 of 2 items passed
+   figures: ... cell_area_um2=4950.1 wire_length_um=1.9766e+05 power_mw=6.0191 period_ns=0.8889 setup_slack_ns=0.001984 hold_slack_ns=0.001943 ...
+   SIGNOFF PASS bsm_lane: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+Setup (+2.0 ps) and hold (+1.9 ps) are both thinner than the TritonCTS lane's (+7.1 and +1.3 ps), and flat timing inside the top reads a lane's hold 4 to 6 ps worse than the lane alone, which has still to be measured on a top built on this lane.
