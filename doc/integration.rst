@@ -452,5 +452,10 @@ The items below stand in ``signoff/pending`` with their figures, and all but the
 * The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (``make views-check`` on the third ECO round's views).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.
 
-The flow also holds a clock distribution from matched taps for the top (``TOP_TREE=top_taps``) and a leaf-buffer tree for the lane (``LANE_TREE=lane_leaves``).
-Neither is signed off, and neither is in these databases (*Top clock tree from matched taps*, *Lane clock tree study*).
+The flow also holds a clock distribution from matched taps for the top (``TOP_TREE=top_taps``), which is not signed off and not in these databases (*Top clock tree from matched taps*).
+
+The lane's leaf-buffer tree (``LANE_TREE=lane_leaves``) is now the lane's default, and its whole sign-off run ends in SIGNOFF PASS (*Lane with leaf buffers, adopted*).
+The lane's abstract is unchanged, but its Liberty and hand-off SDCs in views/ are now that lane's, with a mean clock arrival of 154.1 ps at SS in place of 198.7 ps.
+The top's views in views/ and the top's figures in this document still come from the third ECO round, which was built on the TritonCTS lane and the frozen RTL on a machine that is gone.
+The lane figures of the clock table above (223.6 ps latency) are that older lane's.
+A top built on the new lane and on the RTL with the R channel register has to be routed, signed off and its views rebuilt before a release.
