@@ -24,6 +24,9 @@ Tree stage
    * - setup after the tree stage's repair
      - -76.9 ps (TNS -5.44 ns)
      - -80.0 ps (TNS -7.28 ns)
+   * - hold buffers at the tree stage (both corners), hold after
+     - 5,609
+     - 3,524, -2.45 ps (from -288.7 ps)
    * - flat insertion from pll_hi_clk, SS / FF (estimate)
      - 796.4 / 555.8 ps
      - 722.2 / 488.6 ps
@@ -43,11 +46,12 @@ Global route
 
 Global route of this run had not ended when this record was written.
 
-An earlier run of the same stages on the lane's first build (whose valid registers had no leaf, so its Liberty differs in its last digits and its pixel port by tens of ps) went through global route, in a scratch folder:
+An earlier run of the same stages on the frozen RTL and the lane's first build (whose valid registers had no leaf) went through global route, in a scratch folder.
+Its tree stage needed 1,474 fewer hold buffers; the R channel register's 263 flops, which now take the m_axi_r* inputs directly, account for part of the difference, and the rest was not traced:
 
 .. code-block:: text
 
-   tree stage:  worst slack max -63.63 (TNS -1.73 ns) after repair; 2,050 hold buffers, worst slack min -5.57
+   tree stage:  worst slack max -63.63 (TNS -1.73 ns) after repair; 2,050 hold buffers, worst slack min -5.57 (frozen RTL)
    global route, setup step:  worst slack max -159.72, tns max -6780.68
      clone_1_u_queue0/g_entry[0].u_gate/u_icg/ENA  -159.72   (a gate the tree builder cloned far from its enable)
      u_tag_writer/u_tag_sram/u_macro/addr_in[0]    -116.59
