@@ -50,3 +50,4 @@ top_eco_round4,bsm_top,fourth ECO round for hold (54 endpoints given delay cells
 lane_leaves_adopted,bsm_lane,first build: final with leaf buffers and the pixel port valid registers on a stand-in of their own; hold ECO reading func_lo and scan_shift as well (193 cells); flow final reports; 0 router violations; sign-off failed port-register skew and TT clock slew,14.3,0,1.8,0,0,not recorded
 lane_leaves_adopted,bsm_lane,second build: final with a leaf under the valid registers' stand-in and up to 12 leaves a gate; hold ECO (200 cells) and its slew step (1 buffer); flow final reports; 0 router violations,2.0,0,1.9,0,0,not recorded
 top_rebuild_leaf_lane,bsm_top,tree stage on the leaf-buffer lane and the RTL with the R channel register (setup repair at the tree stage),-80.0,-7279,not run,not run,not run,not recorded
+top_rebuild_leaf_lane,bsm_top,global route with setup and hold repair on the leaf-buffer lane and the RTL with the R channel register (1365 hold buffers),-192.8,-57106,-42.1,0,not run,not recorded

@@ -44,7 +44,22 @@ The routed default top read about 120 ps less skew than this estimate (runs/top_
 Global route
 ------------
 
-Global route of this run had not ended when this record was written.
+.. code-block:: text
+
+   global route, setup step:  worst slack max -255.24 before repair, -205.70 after (tns max -19232.90); no overflow, 1,090,941 um
+     u_tag_pipeline/compare_tile_x[6]$_DFF_P_/D   -205.70
+     u_tag_pipeline/compare_error$_DFF_P_/D       -144.58
+     u_tag_pipeline/compare_count$_DFF_P_/D       -132.30
+   fab_clk group: worst +8.40 ps (u_fill/stale[6]), the R channel's per-ID state now fed from the input register
+
+.. code-block:: text
+
+   global route, hold step:  worst slack min -70.68 before repair; 1,365 hold buffers; -42.07 after (both corners loaded)
+                             worst slack max -192.81, tns max -57106.09; no overflow, 1,098,033 um
+
+The hold step loads both corners, where the divided clocks' latencies mix (runs/top_clock_tree.rst), so its hold figure is not sign-off's, and its 1,365 buffers tripled the setup TNS.
+Setup after global route is worse than on the earlier run below (-192.8 against -168.2 ps after the hold step) and than on the default top of the previous machine (-114.1 ps, runs/machine_rebuild.rst), and the tag pipeline's compare registers now lead.
+Global route does not repeat exactly between runs (runs/machine_rebuild.rst), and this run also has the RTL change, so the two causes were not separated.
 
 An earlier run of the same stages on the frozen RTL and the lane's first build (whose valid registers had no leaf) went through global route, in a scratch folder.
 Its tree stage needed 1,474 fewer hold buffers; the R channel register's 263 flops, which now take the m_axi_r* inputs directly, account for part of the difference, and the rest was not traced:
@@ -64,5 +79,5 @@ The misses at global route are the ones that the ECO rounds of the previous mach
 Not run
 -------
 
-* Detailed routing, the ECO rounds, sign-off and the final flat timing were not run on this top in this session.
+* Detailed routing, the ECO rounds, sign-off and the final flat timing were not run on this top in this session. The database after global route (build/flow/bsm_top/5_1_grt.odb) is where the next run starts, if the build folder survives; ``make -C flow top-route`` continues from it.
 * The segment report (``top-tree-segments``) only covers the tap tree, so this tree's segments were not printed.
