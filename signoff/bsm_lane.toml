@@ -10,6 +10,14 @@ synth = "$flow/bsm_lane/1_synth.v"
 odb = "$flow/bsm_lane/6_final.odb"
 gds = "$flow/bsm_lane/6_final.gds"
 
+# LANE BENCH
+# The top's bench reaches a lane only through the top's ports, so this one drives a lane at its own.
+[[extra_bench]]
+top = "bsm_lane_tb"
+files = ["model/bsm_ref_pkg.sv", "tb/bsm_tb_pkg.sv", "tb/bsm_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # MODES
 [[mode]]
 name = "func_hi"

@@ -33,7 +33,7 @@ Each figure in the table names its run. The top's rows come from the third ECO r
 | hit latency | at most 18 core cycles | 17 | build/signoff/bsm_top |
 | coverage | 90% of lines and branches | top 99.6% and 98.9% (also on the RTL with the R channel register), lane 100% and 100% | build/signoff/bsm_top, doc/plan.rst (Changes after freeze), build/signoff/bsm_lane |
 | mutants caught (top) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (also on the RTL with the R channel register) | build/signoff/bsm_top, doc/plan.rst (Changes after freeze) |
-| mutants caught (lane) | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | build/signoff/bsm_lane |
+| mutants caught (lane) | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 with the lane bench (29 of 30, 18 of 20 by the top's bench alone, which is what a release counts); the survivors and their reasons are in runs/mutant_survivors.rst | build/lane_tb_s19/mutants, build/mutants_s19/lane |
 | lane setup, every mode at SS | no negative slack | +2.0 ps (func_hi, pix_ready into the pixel port's skid register), leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 96aa93f), runs/lane_leaves_adopted.rst |
 | lane hold, every mode at FF | no negative slack | +1.9 ps, leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 96aa93f), runs/lane_leaves_adopted.rst |
 | lane DRC, LVS, routing | clean | drc pass (36 of 98 windows), lvs pass, 0 router violations | build/signoff/bsm_lane (commit 96aa93f) |
