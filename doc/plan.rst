@@ -390,4 +390,4 @@ The bench, coverage and mutants are run again on every such change.
      - checks on the RTL
    * - An input register on the AXI4 R channel in ``bsm_fill``. Every m_axi_r* input ends at a plain register on the gated fab clock, and the per-ID state and the R FIFO take the beat from it in the next fab cycle, so a fill takes one fab cycle more and the hit path is unchanged. RREADY also keeps room in the R FIFO for the staged beat. The bench's clock-switch run now also sends R beats back to back across a switch, which runs the R FIFO full.
      - Setup in func_lo at SS read -28.9 ps on 3 endpoints, from m_axi_rid through the per-ID state and the push logic into the R FIFO's entry clock gates. These gates are clocked ahead of the fab registers that the port budget counts from, so the path had about half a fab_clk period (*Top ECO, third and fourth rounds*, section Result, runs/top_eco_round3.rst, and the pending row bsm_top:slack:setup/func_lo/SS).
-     - The top's bench passes all ten runs (128.00 pixels per cycle, hit latency 17 cycles), coverage reaches 99.6% of lines and 98.9% of branches, and the mutant check catches 27 of 30 and 19 of 20 (build/signoff/top_rtl). The lane's bench and coverage pass (build/signoff/lane_rtl). A top built on it has passed global route (runs/top_rebuild_leaf_lane.rst), and no sign-off timing has read it yet.
+     - The top's bench passes all ten runs (128.00 pixels per cycle, hit latency 17 cycles), coverage reaches 99.6% of lines and 98.9% of branches, and the mutant check catches 27 of 30 and 19 of 20 (build/signoff/top_rtl). The lane's bench and coverage pass (build/signoff/lane_rtl). A top built on it has been routed with its first ECO round, and sign-off reads func_lo setup met at SS there (the previous machine's top missed it by 28.9 ps), while the register's own inputs needed hold cells at SS (runs/top_rebuild_leaf_lane.rst; its sign-off run was stopped before its verdict).

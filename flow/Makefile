@@ -19,8 +19,8 @@ MODE_SDC_DIR ?= $(PROJECT_DIR)/constraints
 
 LANE := $(BUILD_DIR)/bsm_lane
 TOP  := $(BUILD_DIR)/bsm_top
-LANE_VIEWS := $(LANE)/bsm_lane.lef $(LANE)/bsm_lane_slow.lib $(LANE)/bsm_lane_fast.lib $(LANE)/bsm_lane_typical.lib \
-	$(LANE)/bsm_lane_clock_slow.txt
+LANE_ABSTRACT := $(LANE)/bsm_lane.lef $(LANE)/bsm_lane_slow.lib $(LANE)/bsm_lane_fast.lib $(LANE)/bsm_lane_typical.lib
+LANE_VIEWS := $(LANE_ABSTRACT) $(LANE)/bsm_lane_clock_slow.txt
 MODES := func_hi func_lo scan_shift
 
 # The top's clock tree stage: top_tree (the routed top's of fe49345) or top_taps (a
@@ -144,7 +144,10 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 
 # STAGES
 # Every stage reads common.tcl and the level's flow constraints. The top's
-# stages also read the routed lane's abstract and timing views, and its flow
+# stages also read the routed lane's abstract and timing views; from the tree
+# stage on they read the lane's mean clock arrival as well, which the
+# floorplan and placement stages do not open, so a change to it alone reruns
+# the top from its tree. The top's flow
 # constraints are the two files that it reads, so that an edit to a mode's
 # file reruns only that mode's reports.
 # stage_rule: level, result, script, inputs, settings, log suffix
@@ -154,7 +157,7 @@ mode_sdc = $(filter-out $(flow_sdc_$(1)),$(wildcard $(PROJECT_DIR)/constraints/$
 
 define stage_rule
 $(BUILD_DIR)/$(1)/$(basename $(2)).inputs: $(4) scripts/$(3).tcl scripts/common.tcl \
-		$(flow_sdc_$(1)) $(if $(filter bsm_top,$(1)),$(LANE_VIEWS)) FORCE
+		$(flow_sdc_$(1)) $(if $(filter bsm_top,$(1)),$(if $(filter 2_% 3_%,$(2)),$(LANE_ABSTRACT),$(LANE_VIEWS))) FORCE
 	$$(stamp)
 
 $(BUILD_DIR)/$(1)/$(2): $(BUILD_DIR)/$(1)/$(basename $(2)).inputs

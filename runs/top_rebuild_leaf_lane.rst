@@ -76,8 +76,56 @@ Its tree stage needed 1,474 fewer hold buffers; the R channel register's 263 flo
 
 The misses at global route are the ones that the ECO rounds of the previous machine met (runs/top_eco_round3.rst): the cloned queue gates, and the tag and context SRAMs' addresses.
 
+Detailed route and the first ECO round (first machine of 2026-12-25)
+-------------------------------------------------------------------
+
+The same database went on with ``make -C flow THREADS=8 top-route`` and then ``make -C flow THREADS=8 TOP_ECO=hold top-gds``, which stops after the first ECO round (flow/scripts/top_eco.tcl); the default ``TOP_ECO=hold3`` chains two more rounds, about 80 minutes each on this top, which were not run.
+
+.. code-block:: text
+
+   detailed route:  73 minutes, 0 violations
+   routed, before the ECO (own timing read of the routed database with its extraction):
+     func_hi SS setup  -179.5 ps, TNS -46.5 ns
+       u_tag_pipeline/compare_channel[1] -> u_queue7/read_pointer[2]
+       launch clock 593.0 ps, capture clock 500.5 ps; two nets of 35 to 37 fF add 126 and 146 ps
+     func_hi SS hold   -63.0 ps, m_axi_rdata -> u_fill/r_stage_data
+       the gated fab clock's buffer clkbuf_1_1_0_u_fill/fab_gclk drives 64.2 fF at 74 ps of slew,
+       84 ps after the fab reference register
+     func_lo SS setup  +120.3 ps (the R channel register took the previous miss of -28.9 ps)
+   first ECO round:  1,364 threshold voltage swaps (estimate -179.5 -> -160.8 ps), 751 delay cells,
+                     15,964 nets routed again
+     first edit run stopped about 50 minutes in: [ERROR DRT-1231] at u_grant/g_lane[4].idle_q SI,
+     a scan input that no change stood beside, as in the earlier rounds; the pin is now in
+     flow/bsm_top/eco_reroute_pins.txt, and the second edit run routed with 0 violations in 79 minutes
+
+Sign-off, as far as it ran
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run with ``--record`` on a copy of the final database (``-D flow=build/flow_r1``) was stopped by the machine's shutdown while drc, levels, goals and the record were still running, so it gave no verdict and recorded nothing in runs/signoff.csv.
+The checks that had reported by then, as read from its console:
+
+* passed: lock, size, placement, structure, design, grid, bench (16 of 16), equiv, coverage, parasitics, corners, macros, rtl, power, lvs, gatesim (20 of 20), ir, exceptions, constrained, sdc, routing;
+* rebuilt: error, since the top's hand-off views had not yet been built for this database;
+* crossings: failed on the crossing list. Synthesis merges the top Gray bit with the top binary bit in three of the four FIFO pointers, and on the RTL with the R channel register the three are the AR FIFO's two and the R FIFO's write pointer, no longer the R FIFO's read pointer. The list in signoff/bsm_top.toml now names ``u_fill.u_ar_fifo.write_bin[2]`` in place of ``u_fill.u_r_fifo.read_bin[2]``, and ``--only crossings`` with its own output folder then passed on the same database;
+* slack: setup func_hi SS -158.0 ps on 433 of 20,772 endpoints, TNS -33.16 ns; func_lo met; hold at FF -6.2 ps on 42 endpoints in func_hi and func_lo and 35 in scan_shift (u_crossbar/g_lane[5].data_q[104] to u_lane5/xbar_data[104]); hold at SS and TT met;
+* electrical: capacitance 23.74 fF on hold24206/Y (limit 23.04 fF) in every mode and corner; slew over 320 ps on 185 pins at SS in func_hi (worst 453 ps at hold24206/Y), 49 at TT and 63 at FF;
+* clocks: clock slew 159.16 ps at TT on 94 register clock pins (u_crossbar/g_lane[7].data_q[124]); core_clk port-register skew 59.0 ps at SS in func_hi (u_queue0/write_pointer[0], 24 of 897 over 44.4 ps), 53.1 ps at TT and 49.95 ps at FF (4 over each).
+
+The project's own checks on the same final netlists:
+
+* ``make flat-timing``: insertion 733.6 ps at SS and 506.3 ps at FF (limit 595 ps), core-register skew 145.7 and 112.2 ps (limit 100 ps), cfg_clk insertion 449.8 and 300.1 ps (limit 420 ps); latest register scan_lockup_10_18, earliest u_tag_pipeline/staged_tile_y[5][5]; FF hold over both levels -17.8 ps. Fails.
+* ``make scan-shift``: 16 of 16 chains shift. Passes.
+* ``make slvt``: 9.0% with eight lanes (top 10.5%, lane 8.6%; limit 28%). Passes.
+* ``make final-floorplan-check``: top 52.6% final, lane 61.7% final, channel 11.66 um. Passes.
+* ``make idle-power``, ``make clock-switch`` and ``make views`` were running when the machine stopped and gave no result.
+
+All of these databases and logs were lost with that machine; the figures above were copied from the consoles while the runs went on.
+The next machine builds the same top again from the committed files (section below).
+
+Compared with the previous machine's third round (runs/top_eco_round3.rst), this top after one round has a worse setup (-158.0 against -65.8 ps) and many more slew misses, which the second round's sizing and clock splits addressed there, but less flat insertion and skew (733.6 and 145.7 against 765.6 and 187.1 ps) and func_lo met.
+
 Not run
 -------
 
-* Detailed routing, the ECO rounds, sign-off and the final flat timing were not run on this top in this session. The database after global route (build/flow/bsm_top/5_1_grt.odb) is where the next run starts, if the build folder survives; ``make -C flow top-route`` continues from it.
+* The second and third ECO rounds on this top.
 * The segment report (``top-tree-segments``) only covers the tap tree, so this tree's segments were not printed.

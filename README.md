@@ -15,14 +15,14 @@ The review findings and their tests are in [doc/design_review.rst](doc/design_re
 
 Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze); one change after freeze, an input register on the AXI4 R channel, is listed there with its reason and checks.
 
-The build folder did not survive a change of machine on 2026-12-25, so both levels are being built again from the committed files. What this checkout builds now differs from the databases of the figures below in two ways: the lane's leaf-buffer tree is the default, and the RTL has the R channel register.
+The build folder did not survive a change of machine on 2026-12-25, so both levels were built again from the committed files, on the leaf-buffer lane and the RTL with the R channel register. That machine stopped in turn on 2026-12-26 while the routed top's sign-off run went on, and its databases are gone; the top is being built again from this checkout. The figures below come from the lost databases where a row or line says so.
 
-- The lane signs off. Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, now the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS (build/signoff/bsm_lane, commit 96aa93f: setup +2.0 ps, hold +1.9 ps, runs/lane_leaves_adopted.rst). Its mean clock arrival for the top is 154.1 ps at SS, against 198.7 ps for the TritonCTS lane signed off before (runs/lane_hold_eco.rst).
-- The top is being rebuilt on that lane and on the RTL with the R channel register, with the default tree (`TOP_TREE=top_tree`). At this commit it has passed global route without overflow. At the tree stage setup read -80.0 ps in func_hi at SS after the stage's repair, and flat over both levels on placement parasitics 722.2 ps of insertion and 287.8 ps of core-register skew at SS, against 796.4 and 316.2 ps for the default top on the TritonCTS lane. After global route and its repair setup reads -192.8 ps (TNS -57.1 ns), led by the tag pipeline's compare registers, worse than the -114.1 ps of the previous machine's default top at the same stage (runs/top_rebuild_leaf_lane.rst). The ECO rounds have not been run on it, and no sign-off run has read it.
-- The latest top sign-off figures in the table come from the databases of the previous machine: the third ECO round (`TOP_ECO=hold3`) on the TritonCTS lane and the frozen RTL, scripts of commit 679f95e. Those databases are gone and this checkout does not rebuild them. Their whole sign-off run with `--record` (build/signoff/bsm_top on that machine) ended in SIGNOFF OPEN: 27 checks passed, among them drc (397 of 1,984 windows), lvs, routing, levels, ir (1.69% on VDD, 1.54% on VSS), gatesim, equiv, crossings, bench, coverage, mutants and goals; slack, electrical and clocks were open on their pending rows (setup -65.8 ps in func_hi at SS on 89 endpoints and -28.9 ps in func_lo, hold -8.7 ps at FF on 10 endpoints, 15 slew misses at SS, core_clk port-register skew 78.9 ps). The project's own checks on those netlists: SLVT share, final floorplan, scan shift, the clock-switch test and idle power passed; flat timing failed on insertion (765.6 ps at SS, limit 595), core-register skew (187.1 ps, limit 100) and cfg_clk insertion (471.6 ps, limit 420). The ECO rounds are described in runs/top_hold_eco.rst, runs/top_eco_swaps.rst, runs/top_eco_round2.rst and runs/top_eco_round3.rst.
-- signoff/pending lists the top's misses with the figures of that third round. They stand until a top built on this checkout is signed off.
+- The lane signs off. Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: commit 96aa93f, and again at ad54513 with the lane bench; setup +2.0 ps, hold +1.9 ps, runs/lane_leaves_adopted.rst). Its mean clock arrival for the top is 154.1 ps at SS, against 198.7 ps for the TritonCTS lane signed off before.
+- The top was routed with the default tree (`TOP_TREE=top_tree`) and the first ECO round only (`make -C flow TOP_ECO=hold top-gds`, the scripts of commit ad54513 with the ECO's pin list of the commit after it). The default `TOP_ECO=hold3` chains two more rounds, which take about 80 minutes each on this top and were not run on it. Its whole sign-off run with `--record` was stopped by the machine's shutdown before its verdict. The checks that had reported read: setup -158.0 ps in func_hi at SS on 433 endpoints, from the tag pipeline's compare registers to the request queues' read pointers; func_lo setup met (the R channel register took its old miss); FF hold -6.2 ps on 42 endpoints; slew, capacitance, clock slew and port-register skew open; lvs, routing, gatesim, ir, bench and equiv passed (runs/top_rebuild_leaf_lane.rst).
+- The project's own checks on the same lost netlists: scan shift, SLVT share (9.0%) and the final floorplan check passed; flat timing failed on insertion (733.6 ps at SS, limit 595), core-register skew (145.7 ps, limit 100) and cfg_clk insertion (449.8 ps, limit 420), all better than on the third round of the machine before (765.6, 187.1 and 471.6 ps); idle power and the clock-switch test gave no result before the shutdown.
+- signoff/pending lists the top's misses with the lost first-round database's figures. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps) is described in runs/top_eco_round3.rst, and its databases are gone too; the table below still gives its figures where no later whole run has measured the item.
 - A fourth tap-tree run for the top (`TOP_TREE=top_taps`: two 150 um trunk segments, the trunk routed alone on M6 and M7) read the trunk 24 ps faster on global-route parasitics but failed at global route, and is not adopted (runs/top_clock_taps.rst, Taps 4).
-- The hand-off views in views/ hold the leaf-buffer lane's abstract, Liberty and SDCs, and the third round's top views, which were built on the TritonCTS lane. The top's views are rebuilt with the top (`make views`, runs/handoff_views.rst).
+- The hand-off views in views/ hold the leaf-buffer lane's abstract, Liberty and SDCs, and the third ECO round's top views, which were built on the TritonCTS lane; the top's views are rebuilt with the top (`make views`, runs/handoff_views.rst).
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
 Each figure in the table names its run. The top's rows come from the third ECO round's database of the previous machine (scripts of commit 679f95e, on the TritonCTS lane and the frozen RTL) and its whole sign-off run (build/signoff/bsm_top on that machine) unless a row names another run; the lane's rows come from the leaf-buffer lane's whole sign-off run of this checkout's commit 96aa93f; the die area and outline rows come from the RTL freeze.
@@ -62,7 +62,7 @@ Open items:
 - Clock tree: flat over both levels at SS, insertion reaches 765.6 ps (limit 595), core-register skew 187.1 ps (limit 100) and cfg_clk insertion 471.6 ps (limit 420), on the final netlists of the top of 679f95e.
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
 - The lane's tree now reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The adopted lane's setup (+2.0 ps) and hold (+1.9 ps) are thin, and flat timing inside the top has read a lane's hold 4 to 6 ps worse than the lane alone.
-- The top has not been rebuilt past global route on this checkout (setup -192.8 ps there), so the figures of the top's items above are those of the previous machine's third ECO round, and the R channel register's effect on the func_lo miss is not yet measured.
+- The top has not been signed off on this checkout: the first-round top's whole run was stopped before its verdict (figures above and in runs/top_rebuild_leaf_lane.rst), so the table's top rows stay those of the third ECO round of the machine before, on the TritonCTS lane and the frozen RTL.
 - The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (runs/top_eco_round3.rst, runs/handoff_views.rst).
 - The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with a delay run of the mux alone (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
 
