@@ -413,6 +413,10 @@ check_placement
 # the cells that abut a new cell are routed again, and so are the nets of the
 # pins that ECO_REROUTE_FILE lists, one a line, from such a stop. Clock nets
 # keep their wires, to keep the tree's arrivals.
+# On the rebuild of 2026-12-26 the router stopped so three times in a row, at
+# a different register pin of the staging rows each time (runs/lane_eco_reroute.rst),
+# so every signal net is now routed again on its global route guide, as the
+# detailed route stage routed it, and only the clock nets keep their wires.
 set moved {}
 set edges {}
 foreach inst [$block getInsts] {
@@ -462,6 +466,11 @@ if { [llength $reroute_pins] > 0 } {
       error "ECO_REROUTE_FILE names $pin_name, which is not in $level"
     }
     set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    dict set moved [$net getName] $net
+  }
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] != "NULL" } {
     dict set moved [$net getName] $net
   }
 }
