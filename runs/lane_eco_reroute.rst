@@ -29,7 +29,7 @@ Result
 
 .. code-block:: text
 
-   ECO route (all signal nets):  about 25 minutes, 0 violations (DRT iterations 12,546 -> 1,404 -> ... -> 0)
+   ECO route (all signal nets):  23 minutes 58 seconds, peak 13.0 GB, 0 violations (DRT iterations 12,546 -> 1,404 -> ... -> 0)
    flow final reports (6_final, own parasitics):
      func_hi     SS setup  +3.3 ps    FF hold  +1.0 ps
      func_lo     SS setup  +237.4 ps  FF hold  +1.0 ps
@@ -44,3 +44,20 @@ Not done
 
 * The cause inside the router was not traced further than the kept wire; a small case that repeats the stop was not built.
 * The top's ECO stages (flow/scripts/top_eco*.tcl) still keep the wires of nets beyond their reach and the pin lists; they were not run on this machine.
+
+Sign-off
+--------
+
+``signoff run signoff/bsm_lane.toml --record -j 8 --out build/signoff/bsm_lane`` at commit 8317477 on this database ended in SIGNOFF PASS, 28 checks passed (frozen, macros, antenna, levels, faults and record not applicable), in about 14 minutes:
+
+.. code-block:: text
+
+   figures: bench_pixels_per_cycle=128 synth_cells=26016 die_area_um2=8387.6 core_area_um2=8021.8 cell_area_um2=4951.4
+            wire_length_um=1.9685e+05 power_mw=6.0056 period_ns=0.8889 setup_slack_ns=0.003278 hold_slack_ns=0.000995
+            timed_endpoints=44193 exceptions=2 excepted_endpoints=0
+   setup/func_hi/SS  0.003278 ns, pix_ready to u_pixel_port/skid_valid$_SDFFE_PP0P_/D
+   hold/func_hi/FF   0.000995 ns, u_staging/g_slot[15].row[7]$_DFF_P_/QN to u_staging/g_slot[8].row[7]$_DFF_P_/SI
+                     (the same in func_lo and scan_shift)
+   drc on 36 of the die's 98 windows; IR drop 0.25% on each rail
+
+runs/signoff.csv holds its figures.

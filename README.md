@@ -17,7 +17,7 @@ Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze);
 
 The build folder did not survive a change of machine on 2026-12-25, so both levels were built again from the committed files, on the leaf-buffer lane and the RTL with the R channel register. That machine stopped in turn on 2026-12-26 while the routed top's sign-off run went on, and its databases are gone; the top is being built again from this checkout. The figures below come from the lost databases where a row or line says so.
 
-- The lane signs off. Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: commit 96aa93f, and again at ad54513 with the lane bench; setup +2.0 ps, hold +1.9 ps, runs/lane_leaves_adopted.rst). Its mean clock arrival for the top is 154.1 ps at SS, against 198.7 ps for the TritonCTS lane signed off before.
+- The lane signs off. Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks. It was built again on this machine from the committed files, where its hold ECO now routes every signal net again (runs/lane_eco_reroute.rst), and signed off again with `--record` at commit 8317477 (build/signoff/bsm_lane: setup +3.3 ps, hold +1.0 ps; the lane of commit 96aa93f read +2.0 and +1.9 ps, runs/lane_leaves_adopted.rst). Its mean clock arrival for the top is 154.1 ps at SS, against 198.7 ps for the TritonCTS lane signed off before.
 - The top was routed with the default tree (`TOP_TREE=top_tree`) and the first ECO round only (`make -C flow TOP_ECO=hold top-gds`, the scripts of commit ad54513 with the ECO's pin list of the commit after it). The default `TOP_ECO=hold3` chains two more rounds, which take about 80 minutes each on this top and were not run on it. Its whole sign-off run with `--record` was stopped by the machine's shutdown before its verdict. The checks that had reported read: setup -158.0 ps in func_hi at SS on 433 endpoints, from the tag pipeline's compare registers to the request queues' read pointers; func_lo setup met (the R channel register took its old miss); FF hold -6.2 ps on 42 endpoints; slew, capacitance, clock slew and port-register skew open; lvs, routing, gatesim, ir, bench and equiv passed (runs/top_rebuild_leaf_lane.rst).
 - The project's own checks on the same lost netlists: scan shift, SLVT share (9.0%) and the final floorplan check passed; flat timing failed on insertion (733.6 ps at SS, limit 595), core-register skew (145.7 ps, limit 100) and cfg_clk insertion (449.8 ps, limit 420), all better than on the third round of the machine before (765.6, 187.1 and 471.6 ps); idle power and the clock-switch test gave no result before the shutdown.
 - signoff/pending lists the top's misses with the lost first-round database's figures. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps) is described in runs/top_eco_round3.rst, and its databases are gone too; the table below still gives its figures where no later whole run has measured the item.
@@ -25,7 +25,7 @@ The build folder did not survive a change of machine on 2026-12-25, so both leve
 - The hand-off views in views/ hold the leaf-buffer lane's abstract, Liberty and SDCs, and the third ECO round's top views, which were built on the TritonCTS lane; the top's views are rebuilt with the top (`make views`, runs/handoff_views.rst).
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
-Each figure in the table names its run. The top's rows come from the third ECO round's database of the previous machine (scripts of commit 679f95e, on the TritonCTS lane and the frozen RTL) and its whole sign-off run (build/signoff/bsm_top on that machine) unless a row names another run; the lane's rows come from the leaf-buffer lane's whole sign-off run of this checkout's commit 96aa93f; the die area and outline rows come from the RTL freeze.
+Each figure in the table names its run. The top's rows come from the third ECO round's database of the previous machine (scripts of commit 679f95e, on the TritonCTS lane and the frozen RTL) and its whole sign-off run (build/signoff/bsm_top on that machine) unless a row names another run; the lane's rows come from the leaf-buffer lane's whole sign-off run at commit 8317477 on this machine; the die area and outline rows come from the RTL freeze.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,9 +34,9 @@ Each figure in the table names its run. The top's rows come from the third ECO r
 | coverage | 90% of lines and branches | top 99.6% and 98.9% (also on the RTL with the R channel register), lane 100% and 100% | build/signoff/bsm_top, doc/plan.rst (Changes after freeze), build/signoff/bsm_lane |
 | mutants caught (top) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (also on the RTL with the R channel register) | build/signoff/bsm_top, doc/plan.rst (Changes after freeze) |
 | mutants caught (lane) | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 with the lane bench (29 of 30, 18 of 20 by the top's bench alone, which is what a release counts); the survivors and their reasons are in runs/mutant_survivors.rst | build/lane_tb_s19/mutants, build/mutants_s19/lane |
-| lane setup, every mode at SS | no negative slack | +2.0 ps (func_hi, pix_ready into the pixel port's skid register), leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 96aa93f), runs/lane_leaves_adopted.rst |
-| lane hold, every mode at FF | no negative slack | +1.9 ps, leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 96aa93f), runs/lane_leaves_adopted.rst |
-| lane DRC, LVS, routing | clean | drc pass (36 of 98 windows), lvs pass, 0 router violations | build/signoff/bsm_lane (commit 96aa93f) |
+| lane setup, every mode at SS | no negative slack | +3.3 ps (func_hi, pix_ready into the pixel port's skid register), leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 8317477), runs/lane_eco_reroute.rst |
+| lane hold, every mode at FF | no negative slack | +1.0 ps at FF in every mode (a scan link in the staging rows), leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 8317477), runs/lane_eco_reroute.rst |
+| lane DRC, LVS, routing | clean | drc pass (36 of 98 windows), lvs pass, 0 router violations | build/signoff/bsm_lane (commit 8317477) |
 | top DRC, LVS, routing | clean | drc pass (397 of 1,984 windows), lvs and routing pass, 0 router violations after the third ECO round | build/signoff/bsm_top, runs/top_eco_round3.rst |
 | top setup after routing | no negative slack | -65.8 ps func_hi (89 endpoints, TNS -1.86 ns), -28.9 ps func_lo (3) at SS, with three ECO rounds (misses, listed); -62.8 ps on 124 after the second round | build/signoff/bsm_top, runs/top_eco_round3.rst |
 | top hold after routing | no negative slack | FF -8.7 ps on 10 endpoints in func_hi and func_lo (7 in scan_shift), the tag pipeline's staged registers and the tag SRAM's addr_in[6]; SS and TT met (misses, listed); -8.2 ps on 112 after the second round | build/signoff/bsm_top, runs/top_eco_round3.rst |
@@ -50,7 +50,7 @@ Each figure in the table names its run. The top's rows come from the third ECO r
 | channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` |
 | die area | top at most 191,100 um2, lane at most 8,390 um2 (locked goals) | top 191,073 um2 (614.304 x 311.040 um), lane 8,387.6 um2 (60.912 x 137.700 um) | outlines at RTL freeze, doc/plan.rst |
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
-| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 1.69% VDD and 1.54% VSS | build/signoff/bsm_lane (commit 96aa93f), build/signoff/bsm_top |
+| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 1.69% VDD and 1.54% VSS | build/signoff/bsm_lane (commit 8317477), build/signoff/bsm_top of the machine before |
 | scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the top of 679f95e, runs/scan_shift.rst |
 | clock switch | no pixel lost, no phase under 0.443 ns | pass without cell delays: 80 switches a seed on seeds 1 to 3 on the final netlists (shortest phase 0.444 ns, 0 bench errors); static pulse width and the mux alone with SDF delays pass at SS and FF | `make clock-switch` on the top of 679f95e, runs/clock_switch.rst, runs/top_eco_round3.rst |
 
