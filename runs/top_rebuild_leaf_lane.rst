@@ -124,6 +124,68 @@ The next machine builds the same top again from the committed files (section bel
 
 Compared with the previous machine's third round (runs/top_eco_round3.rst), this top after one round has a worse setup (-158.0 against -65.8 ps) and many more slew misses, which the second round's sizing and clock splits addressed there, but less flat insertion and skew (733.6 and 145.7 against 765.6 and 187.1 ps) and func_lo met.
 
+Third build (machine of 2026-12-26)
+-----------------------------------
+
+The machine changed again before the first ECO round's sign-off run ended, so the lane was rebuilt (runs/lane_eco_reroute.rst) and signed off again, and the top was built again on it from commit 8317477 with ``make -C flow THREADS=8 top-route``.
+The lane's abstract came out equal to the committed one and its Liberty did not, so the top ran from its scan swap stage again; synthesis was kept.
+
+.. code-block:: text
+
+   tree stage:   lane registers 552.9 ps, top registers 558.1 ps after the balance (575.1 / 573.9 ps on the first machine)
+                 setup -244.3 ps before repair, -117.1 ps after the tree, -63.5 ps (TNS -6.85 ns) after setup repair
+                 4,211 hold buffers (3,524 before), hold -296.2 -> -2.0 ps (both corners)
+   global route, setup step:  -260.1 ps before repair (TNS -28.66 ns), -146.2 ps after (TNS -22.10 ns)
+   global route, hold step:   1,024 hold buffers; worst slack min -47.6 ps (both corners loaded)
+                              worst slack max -152.9 ps, tns max -28.89 ns; no overflow, 1,092,448 um
+     u_queue0/read_pointer[2]$_SDFFE_PN0P_/D      -146.19
+     u_queue0/read_pointer[1]$_SDFFE_PN0P_/D      -135.35
+     u_queue2/read_pointer[2]$_SDFFE_PN0P_/D      -121.19
+     u_grant/g_lane[2].credits[1]$_SDFF_PN1_/D    -118.75
+
+Global route reads 40 ps less setup miss and half the TNS of the first machine's build at the same stage (-192.8 ps, TNS -57.1 ns), from the same committed files apart from the lane's new route; the stage does not repeat exactly between runs (runs/machine_rebuild.rst), so the difference is not taken as a gain of any change.
+The worst paths are the tag pipeline's pop into the request queues' read pointers at the band's ends and the grant's credits, as on the routed top of the first machine.
+The pop is decided in the compare cycle from the tag and context SRAMs' read data (bsm_tag_pipeline, COMPARE) and travels about 300 um to the queue at either end of the band.
+Setup was not nearly met at global route; the top went on to detailed routing all the same, since the ECO rounds that follow it are where the earlier tops closed most of their setup miss (runs/top_eco_round3.rst), and they need a routed database.
+
+Detailed route and final stage, without an ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing took 67 minutes of router time at 8 threads (18,831 markers after the first pass, 0 after the sixth stubborn-tiles pass, peak 26.0 GB).
+With the lane's rebuild taking the first two and a half hours of the session, no ECO round fitted before the session had to land, so the final stage read the routed database directly (``make -C flow THREADS=8 TOP_ECO=none top-gds top-final-timing``).
+The flow's final reports (flow/scripts/timing.tcl, which reads the SPEF ahead of the constraints):
+
+.. code-block:: text
+
+   bsm_top 6_final func_hi slow:    worst slack -172.8 ps, tns -32771.4 ps, hold -25.3 ps, 50883 cells, 8.0% SLVT
+   bsm_top 6_final func_hi fast:    worst slack  114.7 ps, tns 0.0 ps,      hold -45.3 ps
+   bsm_top 6_final func_lo slow:    worst slack   57.5 ps, tns 0.0 ps,      hold -25.3 ps
+   bsm_top 6_final func_lo fast:    worst slack  242.8 ps, tns 0.0 ps,      hold -45.3 ps
+   bsm_top 6_final scan_shift slow: worst slack  218.3 ps, tns 0.0 ps,      hold  -7.3 ps
+   bsm_top 6_final scan_shift fast: worst slack  313.7 ps, tns 0.0 ps,      hold -33.9 ps
+
+The first machine's routed top read -179.5 ps of setup before its ECO round, and its round took it to -158.0 ps at sign-off and its FF hold to -6.2 ps.
+
+The project's own checks on these final netlists (the top's routed database with the rebuilt lane):
+
+.. code-block:: text
+
+   make flat-timing
+     func_hi SS insertion from pll_hi_clk (65089 regs)   672.5 ps  limit 595  FAIL  latest u_counters/lane_error_q[4]
+     func_hi SS core register skew                       132.9 ps  limit 100  FAIL  u_crossbar/g_lane[1].data_q[115] to u_counters/lane_error_q[4]
+     func_hi SS cfg_clk insertion (383 regs)             418.3 ps  limit 420  PASS
+     func_hi FF insertion / skew / cfg_clk               468.6 / 107.5 / 281.6 ps  (PASS / FAIL / PASS)
+     func_lo SS insertion / skew / cfg_clk               673.0 / 132.8 / 418.8 ps
+     flat setup func_hi SS -172.8 ps, hold SS -25.3 ps, hold FF -53.4 ps
+   make slvt                  top 8.0%, lane 8.6%, top with 8 lanes 8.5% (limit 28%)   PASS
+   make final-floorplan-check top 52.6% final, lane 61.7% final, widest channel 11.66 um  PASS
+   make clock-switch          seeds 1 to 3, 88 clk_sel changes a seed, shortest phase 0.4440 ns (limit 0.4430 ns),
+                              0 bench errors: PASS; register pulse width at SS: slack 200.4 ps, PASS
+
+Flat timing's slack rows were read while the top's sign-off run was rewriting its report, so its comparison column for the top reads ``none`` and every slack row fails on that account; the clock figures do not depend on it.
+Against the first machine's first-round top, insertion fell from 733.6 to 672.5 ps, skew from 145.7 to 132.9 ps, and cfg_clk insertion from 449.8 to 418.3 ps, which meets its limit for the first time; the latest register is now a status counter register at the top, not a lane lockup latch.
+This is a routed database without the ECO round, whose delay cells and swaps moved the first machine's figures too, so the gain is not credited to any change.
+
 Not run
 -------
 

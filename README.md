@@ -15,14 +15,15 @@ The review findings and their tests are in [doc/design_review.rst](doc/design_re
 
 Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze); one change after freeze, an input register on the AXI4 R channel, is listed there with its reason and checks.
 
-The build folder did not survive a change of machine on 2026-12-25, so both levels were built again from the committed files, on the leaf-buffer lane and the RTL with the R channel register. That machine stopped in turn on 2026-12-26 while the routed top's sign-off run went on, and its databases are gone; the top is being built again from this checkout. The figures below come from the lost databases where a row or line says so.
+The build folder did not survive a change of machine on 2026-12-25, and again on 2026-12-26, when the routed first-round top's sign-off run was in flight. Both levels were built again on this machine from the committed files, on the leaf-buffer lane and the RTL with the R channel register. The figures below name their runs; those of the lost databases say so.
 
 - The lane signs off. Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks. It was built again on this machine from the committed files, where its hold ECO now routes every signal net again (runs/lane_eco_reroute.rst), and signed off again with `--record` at commit 8317477 (build/signoff/bsm_lane: setup +3.3 ps, hold +1.0 ps; the lane of commit 96aa93f read +2.0 and +1.9 ps, runs/lane_leaves_adopted.rst). Its mean clock arrival for the top is 154.1 ps at SS, against 198.7 ps for the TritonCTS lane signed off before.
-- The top was routed with the default tree (`TOP_TREE=top_tree`) and the first ECO round only (`make -C flow TOP_ECO=hold top-gds`, the scripts of commit ad54513 with the ECO's pin list of the commit after it). The default `TOP_ECO=hold3` chains two more rounds, which take about 80 minutes each on this top and were not run on it. Its whole sign-off run with `--record` was stopped by the machine's shutdown before its verdict. The checks that had reported read: setup -158.0 ps in func_hi at SS on 433 endpoints, from the tag pipeline's compare registers to the request queues' read pointers; func_lo setup met (the R channel register took its old miss); FF hold -6.2 ps on 42 endpoints; slew, capacitance, clock slew and port-register skew open; lvs, routing, gatesim, ir, bench and equiv passed (runs/top_rebuild_leaf_lane.rst).
-- The project's own checks on the same lost netlists: scan shift, SLVT share (9.0%) and the final floorplan check passed; flat timing failed on insertion (733.6 ps at SS, limit 595), core-register skew (145.7 ps, limit 100) and cfg_clk insertion (449.8 ps, limit 420), all better than on the third round of the machine before (765.6, 187.1 and 471.6 ps); idle power and the clock-switch test gave no result before the shutdown.
-- signoff/pending lists the top's misses with the lost first-round database's figures. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps) is described in runs/top_eco_round3.rst, and its databases are gone too; the table below still gives its figures where no later whole run has measured the item.
+- The top was built again on this machine on that lane (commit 8317477, `make -C flow THREADS=8 top-route`, then `make -C flow THREADS=8 TOP_ECO=none top-gds top-final-timing`): global route without overflow, detailed route with 0 violations, and no ECO round, since each takes about 80 minutes on this top and the lane's rebuild took the session's first two and a half hours. Its whole sign-off run with `--record` (build/signoff/bsm_top, commit 8317477 with the records of this session) was still running its drc, levels and goals checks when this was written; of the checks that had reported, lock, size, placement, structure, design, crossings, grid, equiv, coverage, bench, parasitics, corners, macros, rtl, power, lvs, ir, gatesim, constrained, exceptions, sdc, routing and mutants pass, and slack, electrical and clocks are open on their pending rows. Setup misses by 172.8 ps in func_hi at SS on 495 endpoints (TNS -32.8 ns), from the tag pipeline's compare registers to the request queues' read pointers; func_lo meets setup; hold misses by 45.3 ps at FF on 870 endpoints, 35.6 ps at TT and 25.3 ps at SS; slew (205 pins at SS), clock slew (276.7 ps at TT) and port-register skew (49.2 ps) are open; rebuilt is an error, because the top's hand-off views were not built on this database before the session ended; lvs, routing, ir, gatesim, bench, equiv and crossings pass (runs/top_rebuild_leaf_lane.rst).
+- The project's own checks on the same final netlists: scan shift (16 chains), SLVT share (8.5% with eight lanes), the final floorplan check and the clock-switch test (three seeds, shortest phase 0.4440 ns, 0 bench errors; pulse width at SS) pass. Flat timing fails on insertion (672.5 ps at SS, limit 595) and core-register skew (132.9 ps at SS, 107.5 ps at FF, limit 100); cfg_clk insertion meets its limit for the first time (418.3 ps at SS, limit 420). Idle power was not run on it.
+- The first machine's top of 2026-12-25, with the first ECO round, was lost before its sign-off verdict; the checks that had reported read setup -158.0 ps and FF hold -6.2 ps (runs/top_rebuild_leaf_lane.rst). The ECO round is the next step on this top.
+- signoff/pending lists the top's misses with this machine's routed top's figures, and the lost first-round top's where they were better. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps) is described in runs/top_eco_round3.rst, and its databases are gone too; the table below still gives its figures where no later whole run has measured the item.
 - A fourth tap-tree run for the top (`TOP_TREE=top_taps`: two 150 um trunk segments, the trunk routed alone on M6 and M7) read the trunk 24 ps faster on global-route parasitics but failed at global route, and is not adopted (runs/top_clock_taps.rst, Taps 4).
-- The hand-off views in views/ hold the leaf-buffer lane's abstract, Liberty and SDCs, and the third ECO round's top views, which were built on the TritonCTS lane; the top's views are rebuilt with the top (`make views`, runs/handoff_views.rst).
+- The hand-off views in views/ hold the rebuilt lane's abstract, Liberty and SDCs (commit 8317477), and the top views of the third ECO round of the machine before, built on the TritonCTS lane; the top's views were not built on this machine's top, and are rebuilt with the top (`make views`, runs/handoff_views.rst).
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
 Each figure in the table names its run. The top's rows come from the third ECO round's database of the previous machine (scripts of commit 679f95e, on the TritonCTS lane and the frozen RTL) and its whole sign-off run (build/signoff/bsm_top on that machine) unless a row names another run; the lane's rows come from the leaf-buffer lane's whole sign-off run at commit 8317477 on this machine; the die area and outline rows come from the RTL freeze.
@@ -40,29 +41,29 @@ Each figure in the table names its run. The top's rows come from the third ECO r
 | top DRC, LVS, routing | clean | drc pass (397 of 1,984 windows), lvs and routing pass, 0 router violations after the third ECO round | build/signoff/bsm_top, runs/top_eco_round3.rst |
 | top setup after routing | no negative slack | -65.8 ps func_hi (89 endpoints, TNS -1.86 ns), -28.9 ps func_lo (3) at SS, with three ECO rounds (misses, listed); -62.8 ps on 124 after the second round | build/signoff/bsm_top, runs/top_eco_round3.rst |
 | top hold after routing | no negative slack | FF -8.7 ps on 10 endpoints in func_hi and func_lo (7 in scan_shift), the tag pipeline's staged registers and the tag SRAM's addr_in[6]; SS and TT met (misses, listed); -8.2 ps on 112 after the second round | build/signoff/bsm_top, runs/top_eco_round3.rst |
-| core-clock skew | at most 100 ps | 187.1 ps at SS, 139.0 ps at FF, flat over both levels (miss, listed); 174.3 ps at SS after the second round | `make flat-timing` on the top of 679f95e, runs/top_eco_round3.rst |
-| insertion from either PLL pin | at most 595 ps | 765.6 ps at SS (latest at a grant entry register that the useful skew delays), 528.5 ps at FF (miss, listed); 750.3 ps at SS after the second round | `make flat-timing` on the top of 679f95e |
-| cfg_clk insertion | at most 420 ps | 471.6 ps at SS, 320.4 ps at FF (miss, listed) | `make flat-timing` on the top of 679f95e |
+| core-clock skew | at most 100 ps | 132.9 ps at SS, 107.5 ps at FF, flat over both levels (miss, listed); 187.1 ps at SS on the third ECO round of the machine before | `make flat-timing` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst |
+| insertion from either PLL pin | at most 595 ps | 672.5 ps at SS (latest at a status counter register), 468.6 ps at FF (miss, listed); 765.6 ps at SS on the third ECO round of the machine before | `make flat-timing` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst |
+| cfg_clk insertion | at most 420 ps | 418.3 ps at SS, 281.6 ps at FF (met; 471.6 ps at SS on the third ECO round of the machine before, which had its ECO rounds) | `make flat-timing` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst |
 | idle power | at most 15% of func_hi full load | 9.0% (10.6 mW against 118.4 mW of standard cells, final netlists) | `make idle-power` on the top of 679f95e |
-| SLVT share | at most 28% of instances | 8.5% with eight lanes (top 11.8%, lane 7.8%) | `make slvt` on the top of 679f95e |
-| lane utilization | 58% at start | 57.9% at start; 66.9% final on the TritonCTS lane, not measured on the leaf-buffer lane | `make final-floorplan-check` |
-| top utilization | 52% at start | 51.7% at start, 52.7% final | `make final-floorplan-check` on the top of 679f95e |
-| channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` |
+| SLVT share | at most 28% of instances | 8.5% with eight lanes (top 8.0%, lane 8.6%) | `make slvt` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst |
+| lane utilization | 58% at start | 57.9% at start, 61.7% final | `make final-floorplan-check` on the lane of 8317477 |
+| top utilization | 52% at start | 51.8% at start, 52.6% final | `make final-floorplan-check` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst |
+| channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst |
 | die area | top at most 191,100 um2, lane at most 8,390 um2 (locked goals) | top 191,073 um2 (614.304 x 311.040 um), lane 8,387.6 um2 (60.912 x 137.700 um) | outlines at RTL freeze, doc/plan.rst |
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
 | static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 1.69% VDD and 1.54% VSS | build/signoff/bsm_lane (commit 8317477), build/signoff/bsm_top of the machine before |
-| scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the top of 679f95e, runs/scan_shift.rst |
-| clock switch | no pixel lost, no phase under 0.443 ns | pass without cell delays: 80 switches a seed on seeds 1 to 3 on the final netlists (shortest phase 0.444 ns, 0 bench errors); static pulse width and the mux alone with SDF delays pass at SS and FF | `make clock-switch` on the top of 679f95e, runs/clock_switch.rst, runs/top_eco_round3.rst |
+| scan chains | every chain shifts | lane 2 of 2 and top 16 of 16 (66,825 scan flops), scan enables traced | `make scan-shift` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst, runs/scan_shift.rst |
+| clock switch | no pixel lost, no phase under 0.443 ns | pass without cell delays: 88 clk_sel changes a seed on seeds 1 to 3 on the final netlists (shortest phase 0.444 ns, 0 bench errors); static pulse width at SS and FF in both functional modes passes (core root slack 4.1 ps) | `make clock-switch` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst, runs/clock_switch.rst |
 
 Open items:
 
-- Top setup: -65.8 ps in func_hi at SS on 89 endpoints (TNS -1.86 ns) after the third ECO round, led by the miss table's field clock gates, whose enables launch from the tag pipeline's query registers on a leaf behind about 70 ps of level-4 wire (clocked 274 ps after the gates at SS), the grant's entry registers on the same leaf, which miss on the context SRAM's read data, and the context SRAM's address. Three ECO attempts (threshold voltage swaps, useful skew with sizing, useful skew for clock gates) have not closed it; the context SRAM's read path needs pipelining, or the tree a rebuild. func_lo misses by -28.9 ps on m_axi_rid into the read FIFO's entry gates (runs/top_eco_round3.rst).
-- Top hold: -8.7 ps at FF on 10 endpoints (7 in scan_shift): the tag pipeline's staged registers on the leaves whose feeding net the third round's port register buffers loaded, and the tag SRAM's addr_in[6] (-1.5 ps at FF with 2.5 ps of setup at SS, so no delay cell fits). The fourth round, not the default, mends all but addr_in[6] (-0.8 ps) and adds slew misses on the banks' read data at TT and FF (runs/top_eco_round3.rst).
+- Top setup on this machine's routed top without an ECO round: -172.8 ps in func_hi at SS on 495 endpoints, the tag pipeline's pop into the request queues' read pointers (build/signoff/bsm_top). Best so far: -65.8 ps in func_hi at SS on 89 endpoints (TNS -1.86 ns) after the third ECO round, led by the miss table's field clock gates, whose enables launch from the tag pipeline's query registers on a leaf behind about 70 ps of level-4 wire (clocked 274 ps after the gates at SS), the grant's entry registers on the same leaf, which miss on the context SRAM's read data, and the context SRAM's address. Three ECO attempts (threshold voltage swaps, useful skew with sizing, useful skew for clock gates) have not closed it; the context SRAM's read path needs pipelining, or the tree a rebuild. func_lo misses by -28.9 ps on m_axi_rid into the read FIFO's entry gates (runs/top_eco_round3.rst).
+- Top hold on this machine's routed top without an ECO round: -45.3 ps at FF on 870 endpoints, -25.3 ps at SS on 37 (build/signoff/bsm_top). Best so far: -8.7 ps at FF on 10 endpoints (7 in scan_shift): the tag pipeline's staged registers on the leaves whose feeding net the third round's port register buffers loaded, and the tag SRAM's addr_in[6] (-1.5 ps at FF with 2.5 ps of setup at SS, so no delay cell fits). The fourth round, not the default, mends all but addr_in[6] (-0.8 ps) and adds slew misses on the banks' read data at TT and FF (runs/top_eco_round3.rst).
 - Top slew misses: 15 pins at SS (worst 403.6 ps), 11 at TT and 22 at FF, on nets whose driver has no larger drive or is an SRAM (the banks' read data). core_clk port-register skew is up to 78.9 ps in u_queue3 (limit 44.4 ps): the third round's port register buffers moved 12 late registers but kept u_queue3/write_pointer[1] and three more, whose data have only 8.3 ps of setup (runs/top_eco_round3.rst).
-- Clock tree: flat over both levels at SS, insertion reaches 765.6 ps (limit 595), core-register skew 187.1 ps (limit 100) and cfg_clk insertion 471.6 ps (limit 420), on the final netlists of the top of 679f95e.
+- Clock tree: flat over both levels at SS, insertion reaches 672.5 ps (limit 595) and core-register skew 132.9 ps (limit 100, 107.5 ps at FF) on the final netlists of the routed top of 8317477; cfg_clk insertion meets its limit there (418.3 ps), where the third ECO round of the machine before read 471.6 ps.
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
 - The lane's tree now reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The adopted lane's setup (+2.0 ps) and hold (+1.9 ps) are thin, and flat timing inside the top has read a lane's hold 4 to 6 ps worse than the lane alone.
-- The top has not been signed off on this checkout: the first-round top's whole run was stopped before its verdict (figures above and in runs/top_rebuild_leaf_lane.rst), so the table's top rows stay those of the third ECO round of the machine before, on the TritonCTS lane and the frozen RTL.
+- The top has not been signed off. This machine's top is routed without any ECO round (figures above), so the table's top rows stay those of the third ECO round of the machine before, on the TritonCTS lane and the frozen RTL, the best figures measured so far.
 - The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (runs/top_eco_round3.rst, runs/handoff_views.rst).
 - The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with a delay run of the mux alone (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
 
