@@ -186,6 +186,25 @@ Flat timing's slack rows were read while the top's sign-off run was rewriting it
 Against the first machine's first-round top, insertion fell from 733.6 to 672.5 ps, skew from 145.7 to 132.9 ps, and cfg_clk insertion from 449.8 to 418.3 ps, which meets its limit for the first time; the latest register is now a status counter register at the top, not a lane lockup latch.
 This is a routed database without the ECO round, whose delay cells and swaps moved the first machine's figures too, so the gain is not credited to any change.
 
+Sign-off run on this database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top`` started on the final database at commit 8317477 and ran for about 50 minutes; it was stopped in its drc check when the session had to land, so it gave no verdict and wrote nothing to runs/signoff.csv.
+The checks that had reported:
+
+.. code-block:: text
+
+   PASS lock, size, placement, structure, design, crossings (12 of 12), grid, equiv, coverage, bench (16 of 16),
+        parasitics, corners, macros, rtl, power, lvs, ir, gatesim (20 of 20), constrained, exceptions, sdc, routing, mutants
+   ERROR rebuilt: the top's hand-off views were not built on this database
+   FAIL electrical 10 of 20: slew over 320 ps on 205 pins at SS (worst _63049_/Y 462.6 ps), 41 at TT, 61 at FF, every mode;
+        capacitance now meets, so its pending row went
+   OPEN slack 50 of 60: setup func_hi SS -172.8 ps, u_tag_pipeline/compare_channel[1] to u_queue3/read_pointer[2], 495 of 20,770 endpoints, TNS -32.77 ns;
+        hold SS -25.3 ps on 37 (u_fill/r_data[171] to the AR FIFO's entry_data[32] scan input), TT -35.6 ps on 248,
+        FF -45.3 ps on 870 (u_crossbar/g_lane[1].data_q[115] to u_lane1/xbar_data[115]); func_lo setup met
+   OPEN clocks 22 of 27: port skew 49.2 ps at SS (u_queue5/req_ready, 43 of 897 over), 44.6 ps at TT (1 over);
+        clock slew 276.7 ps at TT on 97 pins (u_fill/u_r_fifo/g_entry[3].entry_data[126])
+
 Not run
 -------
 
