@@ -180,7 +180,9 @@ The project's own checks on these final netlists (the top's routed database with
    make slvt                  top 8.0%, lane 8.6%, top with 8 lanes 8.5% (limit 28%)   PASS
    make final-floorplan-check top 52.6% final, lane 61.7% final, widest channel 11.66 um  PASS
    make clock-switch          seeds 1 to 3, 88 clk_sel changes a seed, shortest phase 0.4440 ns (limit 0.4430 ns),
-                              0 bench errors: PASS; register pulse width at SS: slack 200.4 ps, PASS
+                              0 bench errors: PASS; pulse width at SS and FF in func_hi and func_lo: PASS
+                              (register slack 200.4 ps, core root 4.1 ps); the delayed run of the mux alone was
+                              stopped at the session's end, so the target as a whole gave no result
 
 Flat timing's slack rows were read while the top's sign-off run was rewriting its report, so its comparison column for the top reads ``none`` and every slack row fails on that account; the clock figures do not depend on it.
 Against the first machine's first-round top, insertion fell from 733.6 to 672.5 ps, skew from 145.7 to 132.9 ps, and cfg_clk insertion from 449.8 to 418.3 ps, which meets its limit for the first time; the latest register is now a status counter register at the top, not a lane lockup latch.
