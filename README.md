@@ -19,7 +19,7 @@ The build folder did not survive a change of machine on 2026-12-25, and again on
 
 - The lane signs off. Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks. It was built again on this machine from the committed files, where its hold ECO now routes every signal net again (runs/lane_eco_reroute.rst), and signed off again with `--record` at commit 8317477 (build/signoff/bsm_lane: setup +3.3 ps, hold +1.0 ps; the lane of commit 96aa93f read +2.0 and +1.9 ps, runs/lane_leaves_adopted.rst). Its mean clock arrival for the top is 154.1 ps at SS, against 198.7 ps for the TritonCTS lane signed off before.
 - The top was built again on this machine on that lane (commit 8317477, `make -C flow THREADS=8 top-route`, then `make -C flow THREADS=8 TOP_ECO=none top-gds top-final-timing`): global route without overflow, detailed route with 0 violations, and no ECO round, since each takes about 80 minutes on this top and the lane's rebuild took the session's first two and a half hours. Its whole sign-off run with `--record` (build/signoff/bsm_top, commit 8317477 with the records of this session) was stopped in its drc check when the session had to end, so it has no verdict and recorded nothing; of the checks that had reported, lock, size, placement, structure, design, crossings, grid, equiv, coverage, bench, parasitics, corners, macros, rtl, power, lvs, ir, gatesim, constrained, exceptions, sdc, routing and mutants pass, and slack, electrical and clocks are open on their pending rows. Setup misses by 172.8 ps in func_hi at SS on 495 endpoints (TNS -32.8 ns), from the tag pipeline's compare registers to the request queues' read pointers; func_lo meets setup; hold misses by 45.3 ps at FF on 870 endpoints, 35.6 ps at TT and 25.3 ps at SS; slew (205 pins at SS), clock slew (276.7 ps at TT) and port-register skew (49.2 ps) are open; rebuilt is an error, because the top's hand-off views were not built on this database before the session ended; lvs, routing, ir, gatesim, bench, equiv and crossings pass (runs/top_rebuild_leaf_lane.rst).
-- The project's own checks on the same final netlists: scan shift (16 chains), SLVT share (8.5% with eight lanes), the final floorplan check and the clock-switch test (three seeds, shortest phase 0.4440 ns, 0 bench errors; pulse width at SS) pass. Flat timing fails on insertion (672.5 ps at SS, limit 595) and core-register skew (132.9 ps at SS, 107.5 ps at FF, limit 100); cfg_clk insertion meets its limit for the first time (418.3 ps at SS, limit 420). Idle power was not run on it.
+- The project's own checks on the same final netlists: scan shift (16 chains), SLVT share (8.5% with eight lanes), the final floorplan check and the clock-switch simulation (three seeds, shortest phase 0.4440 ns, 0 bench errors) with its pulse-width checks at SS and FF pass; the target's delayed run of the mux alone was stopped at the session's end. Flat timing fails on insertion (672.5 ps at SS, limit 595) and core-register skew (132.9 ps at SS, 107.5 ps at FF, limit 100); cfg_clk insertion meets its limit for the first time (418.3 ps at SS, limit 420). Idle power was not run on it.
 - The first machine's top of 2026-12-25, with the first ECO round, was lost before its sign-off verdict; the checks that had reported read setup -158.0 ps and FF hold -6.2 ps (runs/top_rebuild_leaf_lane.rst). The ECO round is the next step on this top.
 - signoff/pending lists the top's misses with this machine's routed top's figures, and the lost first-round top's where they were better. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps) is described in runs/top_eco_round3.rst, and its databases are gone too; the table below still gives its figures where no later whole run has measured the item.
 - A fourth tap-tree run for the top (`TOP_TREE=top_taps`: two 150 um trunk segments, the trunk routed alone on M6 and M7) read the trunk 24 ps faster on global-route parasitics but failed at global route, and is not adopted (runs/top_clock_taps.rst, Taps 4).
