@@ -664,6 +664,29 @@ if { [llength $reroute_pins] > 0 } {
     dict set moved [$net getName] $net
   }
 }
+# Every round before 2026-12-26 stopped at least once with DRT-1231 at a pin
+# that no change stood beside (runs/top_eco_round2.rst, runs/top_eco_round3.rst),
+# each stop costing about an hour, and the lane's ECO stopped so three times in
+# a row until it routed every signal net again (runs/lane_eco_reroute.rst). So
+# every signal net is now routed again on its global route guide, as the
+# detailed route stage routed it, and only the clock nets keep their wires,
+# with the clocking unit's own nets: the cfg divider's output net is typed as
+# a signal but carries cfg_clk to its inverter.
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] == "NULL" } {
+    continue
+  }
+  set clocking 0
+  foreach iterm [$net getITerms] {
+    if { [string match "u_clocking*" [[$iterm getInst] getName]] } {
+      set clocking 1
+      break
+    }
+  }
+  if { !$clocking } {
+    dict set moved [$net getName] $net
+  }
+}
 dict for {name net} $moved {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]

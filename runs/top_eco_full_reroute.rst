@@ -1,0 +1,50 @@
+Top ECO rounds with every signal net routed again
+=================================================
+
+The top of commit 8317477 (runs/top_rebuild_leaf_lane.rst) was routed with 0 violations and no ECO round. Every ECO round on earlier tops stopped at least once in its detailed route with DRT-1231 (a pin without an access point) at a pin that no change stood beside, each stop about an hour after the round's start (runs/top_eco_round2.rst, runs/top_eco_round3.rst), and the lane's hold ECO stopped so three times in a row on this machine until it routed every signal net again (runs/lane_eco_reroute.rst).
+
+Change
+------
+
+The route step of each top ECO round (flow/scripts/top_eco.tcl, top_eco2.tcl, top_eco3.tcl, top_eco4.tcl) now removes the wires of every signal net and routes them again on their global route guides, as the lane's does. Clock nets keep their wires, and so do the nets of the clocking unit (u_clocking), because the cfg divider's output net is typed as a signal but carries cfg_clk to its inverter. The edits of each round are unchanged.
+
+Round 1 (``TOP_ECO=hold``)
+--------------------------
+
+Run on this machine from the routed top of commit 8317477, with the scripts of this change:
+
+.. code-block:: text
+
+   make -C flow THREADS=8 TOP_ECO=hold top-gds top-final-timing
+
+- Measure (build/flow/bsm_top/top_eco.measure.log, SS): 1,163 cells swapped to the fastest threshold voltage in four passes, which took the estimate from -172.8 to -138.4 ps.
+- Edits (build/flow/bsm_top/top_eco.log): 1,179 delay cells on hold endpoints (288 BUFx2, 329 HB4, 228 HB3, 282 HB2, 52 HB1), one endpoint left without one; six SRAM clock drivers moved; the swaps' 2,250 signal nets among those routed again.
+- Detailed route: 51,792 nets routed again, 0 violations after the first run, 81 min 47 s, peak 29.7 GB (against 67 min for the stage's first detailed route of the whole top).
+- Flow final reports (flow/scripts/timing.tcl on 6_final, SPEF read ahead of the constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - routed, no ECO (runs/top_rebuild_leaf_lane.rst)
+     - round 1
+   * - func_hi SS setup
+     - -172.8 ps (TNS -32.8 ns)
+     - -132.8 ps (TNS -17.5 ns)
+   * - func_hi SS hold
+     - -25.3 ps
+     - +3.4 ps
+   * - func_hi FF hold
+     - -45.3 ps
+     - -15.1 ps
+   * - func_lo SS setup
+     - +57.5 ps
+     - +79.4 ps
+   * - scan_shift FF hold
+     - not read
+     - +0.7 ps
+   * - cells, top SLVT share
+     - 50,883, 8.0%
+     - 52,062, 10.0%
+
+The worst func_hi path is unchanged in kind: u_tag_pipeline/compare_channel[1] to u_queue3/read_pointer[2], launched at 620.0 ps of clock arrival at SS.
