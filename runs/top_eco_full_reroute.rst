@@ -48,3 +48,29 @@ Run on this machine from the routed top of commit 8317477, with the scripts of t
      - 52,062, 10.0%
 
 The worst func_hi path is unchanged in kind: u_tag_pipeline/compare_channel[1] to u_queue3/read_pointer[2], launched at 620.0 ps of clock arrival at SS.
+
+Flat timing on round 1's final netlists and SPEF (``make flat-timing FLAT_DIR=build/flat_eco1 THREADS=4``, with the top's sign-off report of the database before, so the per-level slack columns read 'none' and fail on that account):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, no ECO
+     - round 1
+   * - func_hi SS setup, flat
+     - not read on its own
+     - -132.8 ps
+   * - func_hi FF hold, flat
+     - not read on its own
+     - -11.0 ps (-15.1 ps on the top alone)
+   * - insertion from pll_hi_clk, SS / FF
+     - 672.5 / 468.6 ps
+     - 673.6 / 471.0 ps (limit 595)
+   * - core-register skew, SS / FF
+     - 132.9 / 107.5 ps
+     - 134.1 / 110.8 ps (limit 100)
+   * - cfg_clk insertion, SS / FF
+     - 418.3 / 281.6 ps
+     - 418.9 / 282.2 ps (limit 420); 419.5 ps at SS from pll_lo_clk
+
+The round leaves the tree's structure alone, and insertion and skew stay where the tree stage put them; the latest register at SS is now a miss table field register (u_miss_table/g_fields[7].tile_x_q[1]).
