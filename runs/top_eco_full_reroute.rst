@@ -74,3 +74,44 @@ Flat timing on round 1's final netlists and SPEF (``make flat-timing FLAT_DIR=bu
      - 418.9 / 282.2 ps (limit 420); 419.5 ps at SS from pll_lo_clk
 
 The round leaves the tree's structure alone, and insertion and skew stay where the tree stage put them; the latest register at SS is now a miss table field register (u_miss_table/g_fields[7].tile_x_q[1]).
+
+Round 2 (``TOP_ECO=hold2``)
+---------------------------
+
+Started on round 1's routed database as soon as round 1 ended:
+
+.. code-block:: text
+
+   make -C flow THREADS=8 TOP_ECO=hold2 top-gds top-final-timing
+
+- Measure (build/flow/bsm_top/top_eco2.measure.log, SS): 317 drivers of pins over the slew bound sized up (the worst, inverters from the crossbar's data registers to the lanes' xbar_data pins, read 664 to 903 ps there at SS before sizing), 41 useful skew chains on leaf clock nets, which took the estimate from -132.8 to -91.0 ps.
+- Edits (build/flow/bsm_top/top_eco2.log, FF): 323 cells sized up, 16 swapped to the fastest threshold voltage, the 41 chains, 25 clock split buffers, 271 delay cells on hold endpoints (114 BUFx2, 58 HB4, 33 HB3, 46 HB2, 20 HB1), one endpoint left without one.
+- Detailed route: 53,013 nets routed again, 0 violations after the first run, 93 min, peak 29.5 GB.
+- Flow final reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - round 1
+     - round 2
+   * - func_hi SS setup
+     - -132.8 ps (TNS -17.5 ns)
+     - -76.6 ps (TNS -2.93 ns)
+   * - func_hi SS hold
+     - +3.4 ps
+     - -10.9 ps
+   * - func_hi FF hold
+     - -15.1 ps
+     - -11.1 ps
+   * - func_lo SS setup
+     - +79.4 ps
+     - +72.1 ps
+   * - scan_shift FF hold
+     - +0.7 ps
+     - -1.8 ps
+   * - cells, top SLVT share
+     - 52,062, 10.0%
+     - 52,504, 10.0%
+
+The worst func_hi path still starts at u_tag_pipeline/compare_channel[1]; its endpoints are now the tag pipeline's staged_valid[3] (-76.6 ps), the queues' read pointers (-59.7 ps) and the grant's registers (-52.8 ps). The worst hold paths, at FF and at SS, are scan links between registers of the crossbar and of the R FIFO's entries. The worst at FF (-11.1 ps, u_tag_pipeline/g_engine[2].replay_q to the scan input of u_crossbar/g_lane[6].data_q[81], through a delay cell of this round) is captured through one of this round's clock split buffers (clock_split_5, 54.3 ps at FF), which the editing session put in ahead of its hold repair; that session's own estimate before routing read -7.6 ps as the worst FF hold once its delay cells were in. The other rows were not read one by one. The third round's script aims its delay cells higher for this reason (runs/top_eco_round3.rst), and was not run on this top, since a round takes about 110 minutes from extraction to the final reports and the session's sign-off run had to follow.
