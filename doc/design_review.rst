@@ -188,23 +188,23 @@ These cases were found by reading the first routed databases and their sign-off 
      - SRAM clock pins hung on register leaf nets added their load to those leaves: clock slew 137.9 ps (limit 60 ps) and port-register skew 60.7 ps in u_queue3.
      - moderate
      - Each SRAM has a clock driver of its own beside its pin in the default tree (SRAM clock slew at FF from 323 ps to at most 22 ps at global route). Moving the drivers up the tree to clock the SRAMs at the mean register arrival lost 31 ps of setup and was not kept; banks at the band's ends still arrive 140 to 250 ps after the mean at SS.
-     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst; routed and read by sign-off's timing groups (build/signoff/bsm_top_routed, runs/top_hold_eco.rst): clock slew 145.9 ps at TT on 68 pins (crossbar lane 1 data registers), port-register skew 74.2 ps in u_queue3. Causes read on the ECO'd top (runs/top_eco_swaps.rst): the level-4 buffers of crossbar lane 1's gated data tree sit up to 120 um from tight groups of their registers, and u_queue3's port registers hang on a leaf fed through a repair buffer over a long wire; the ECO keeps clock wires, so neither is mended. The SRAM clock drivers far from a rail via moved beside one in the ECO stage (IR drop, figure in the README); open The second ECO round gives each clock net with a register pin over 55 ps of slew at SS buffers at the centres of its far registers (25 buffers on 16 nets, runs/top_eco_round2.rst); sign-off then reads clock slew 48.5 ps at TT, passing in every mode (146.2 ps before), and port-register skew 71.9 ps in u_queue3, still open (build/signoff/bsm_top_eco3). The third round gives late port registers buffers of their own fed ahead of their leaf buffers (12 registers on four leaves), but keeps u_queue3/write_pointer[1] and three more, whose data have 8.3 ps of setup: port-register skew 78.9 ps at SS (build/signoff/bsm_top, runs/top_eco_round3.rst); open. On the rebuilt top after its first ECO round, without the later rounds' clock splits and port register clocks: clock slew 159.2 ps at TT on 94 pins (crossbar lane 7) and port-register skew 59.0 ps in u_queue0 (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: clock slew 276.7 ps at TT on 97 pins (the R FIFO's entry data registers) and port-register skew 49.2 ps in u_queue5 (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open.
+     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst; routed and read by sign-off's timing groups (build/signoff/bsm_top_routed, runs/top_hold_eco.rst): clock slew 145.9 ps at TT on 68 pins (crossbar lane 1 data registers), port-register skew 74.2 ps in u_queue3. Causes read on the ECO'd top (runs/top_eco_swaps.rst): the level-4 buffers of crossbar lane 1's gated data tree sit up to 120 um from tight groups of their registers, and u_queue3's port registers hang on a leaf fed through a repair buffer over a long wire; the ECO keeps clock wires, so neither is mended. The SRAM clock drivers far from a rail via moved beside one in the ECO stage (IR drop, figure in the README); open The second ECO round gives each clock net with a register pin over 55 ps of slew at SS buffers at the centres of its far registers (25 buffers on 16 nets, runs/top_eco_round2.rst); sign-off then reads clock slew 48.5 ps at TT, passing in every mode (146.2 ps before), and port-register skew 71.9 ps in u_queue3, still open (build/signoff/bsm_top_eco3). The third round gives late port registers buffers of their own fed ahead of their leaf buffers (12 registers on four leaves), but keeps u_queue3/write_pointer[1] and three more, whose data have 8.3 ps of setup: port-register skew 78.9 ps at SS (build/signoff/bsm_top, runs/top_eco_round3.rst); open. On the rebuilt top after its first ECO round, without the later rounds' clock splits and port register clocks: clock slew 159.2 ps at TT on 94 pins (crossbar lane 7) and port-register skew 59.0 ps in u_queue0 (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: clock slew 276.7 ps at TT on 97 pins (the R FIFO's entry data registers) and port-register skew 49.2 ps in u_queue5 (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds, which route every signal net again: clock slew passes in every mode (the second round's 25 clock split buffers), and port-register skew reads 54.2 ps at SS in u_queue5 (65 of 897 over) (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); the third round's port register clocks were not run on it; open.
    * - C5
      - Setup -132.8 ps in func_hi, with a 99 ps hold buffer on the worst launch, and 35 ps lost from global to detailed route.
      - serious
      - Parasitic estimates fitted to the extraction (not sourced by the flow yet); the tap tree takes most hold buffers away. The top's ECO stage makes the hold cells on failing setup paths plain buffers and gives their endpoints delay cells of their own (``TOP_ECO=hold``). After freeze, an input register on the AXI4 R channel takes m_axi_rid and the other R inputs off the read FIFO's entry gates (doc/plan.rst, Changes after freeze); the context SRAM's read path is not pipelined.
-     - runs/rc_fit.rst, runs/top_clock_taps.rst, runs/top_hold_eco.rst (routed top before its ECO: -117.6 ps func_hi on 430 endpoints, -23.6 ps func_lo, worst from the context SRAM, clocked 108 ps after the registers that capture its read data); runs/top_eco_swaps.rst: the ECO stage also swaps every data cell on paths under 5 ps of setup to its SLVT twin (838 cells), and sign-off reads -101.2 ps on 199 endpoints in func_hi (was -117.5 on 420) and -28.1 ps in func_lo (build/signoff/bsm_top_eco2). The context SRAM misses setup both into it (-57 ps) and out of it (-85 ps), so no clock offset mends it; open The second ECO round delays the clocks of registers whose data misses setup where the paths after them have room (66 buffers on 22 leaf nets) and sizes up cells on failing paths: sign-off's groups read -62.8 ps on 124 endpoints, TNS -2.4 ns (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst), now led by the miss table's clock gates, the grant and the context SRAM's address. The third round adds useful skew for clock gates with their registers and a second grouping; no gate had room, and sign-off's whole run reads -65.8 ps on 89 endpoints, TNS -1.86 ns (build/signoff/bsm_top, runs/top_eco_round3.rst). The gates' enables launch from a leaf behind about 70 ps of level-4 wire, clocked 274 ps after the gates at SS, and the same leaf clocks grant registers that miss on the context SRAM's read data; open. With the R channel register, the rebuilt top meets func_lo setup at SS in sign-off after its first ECO round, so the func_lo part is closed; func_hi reads -158.0 ps on 433 endpoints, from the tag pipeline's compare registers to the request queues' read pointers, whose launch is clocked 93 ps after the capture (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: func_hi -172.8 ps on 495 endpoints on the same paths, func_lo met (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open.
+     - runs/rc_fit.rst, runs/top_clock_taps.rst, runs/top_hold_eco.rst (routed top before its ECO: -117.6 ps func_hi on 430 endpoints, -23.6 ps func_lo, worst from the context SRAM, clocked 108 ps after the registers that capture its read data); runs/top_eco_swaps.rst: the ECO stage also swaps every data cell on paths under 5 ps of setup to its SLVT twin (838 cells), and sign-off reads -101.2 ps on 199 endpoints in func_hi (was -117.5 on 420) and -28.1 ps in func_lo (build/signoff/bsm_top_eco2). The context SRAM misses setup both into it (-57 ps) and out of it (-85 ps), so no clock offset mends it; open The second ECO round delays the clocks of registers whose data misses setup where the paths after them have room (66 buffers on 22 leaf nets) and sizes up cells on failing paths: sign-off's groups read -62.8 ps on 124 endpoints, TNS -2.4 ns (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst), now led by the miss table's clock gates, the grant and the context SRAM's address. The third round adds useful skew for clock gates with their registers and a second grouping; no gate had room, and sign-off's whole run reads -65.8 ps on 89 endpoints, TNS -1.86 ns (build/signoff/bsm_top, runs/top_eco_round3.rst). The gates' enables launch from a leaf behind about 70 ps of level-4 wire, clocked 274 ps after the gates at SS, and the same leaf clocks grant registers that miss on the context SRAM's read data; open. With the R channel register, the rebuilt top meets func_lo setup at SS in sign-off after its first ECO round, so the func_lo part is closed; func_hi reads -158.0 ps on 433 endpoints, from the tag pipeline's compare registers to the request queues' read pointers, whose launch is clocked 93 ps after the capture (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: func_hi -172.8 ps on 495 endpoints on the same paths, func_lo met (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: func_hi -132.8 ps after the first, -76.6 ps on 146 endpoints (TNS -2.93 ns) after the second, all launched by u_tag_pipeline/compare_channel[1]; func_lo met (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
    * - C6
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.
      - serious
      - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gives +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells, now the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
-     - runs/top_clock_taps.rst, runs/lane_hold_eco.rst, runs/top_sram_clocks.rst, runs/top_hold_eco.rst (routed top before its ECO: -63.5 ps at FF on 929 endpoints, -70.1 ps at SS on 10; with the top's ECO stage, now the default: met at SS and TT, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7, -0.5 ps on one bit in scan_shift, build/signoff/bsm_top_eco); with the threshold voltage swaps and SRAM clock driver moves in the same stage: -1.9 ps at FF on 8 endpoints, scan_shift met (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst; the bank write-data pins share one net per bit across the eight banks, whose rerouting moves their hold after the stage has read it); lane closed, top open After the second ECO round FF hold reads -8.2 ps on 112 endpoints (crossbar pins into lanes 4 to 6 and the AR FIFO, read met by the editing session before routing) and SS -0.3 ps on one synchronizer (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). The third round aims its delay cells at 10 ps (15 ps where setup has over 250 ps), since routing the second round clocked lanes 4 to 6 about 9 ps later at FF: -8.7 ps at FF on 10 endpoints, SS and TT met (build/signoff/bsm_top, runs/top_eco_round3.rst). A fourth round, not the default, reads -0.8 ps on the tag SRAM's addr_in[6] alone, whose setup leaves no room for a delay cell (build/signoff/bsm_top_eco5); open. On the rebuilt top after its first ECO round (751 delay cells): -6.2 ps at FF on 42 endpoints, crossbar data into lane 5; SS and TT met; flat FF hold -17.8 ps (sign-off and flat timing on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: -45.3 ps at FF on 870 endpoints, -25.3 ps at SS on 37 (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open.
+     - runs/top_clock_taps.rst, runs/lane_hold_eco.rst, runs/top_sram_clocks.rst, runs/top_hold_eco.rst (routed top before its ECO: -63.5 ps at FF on 929 endpoints, -70.1 ps at SS on 10; with the top's ECO stage, now the default: met at SS and TT, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7, -0.5 ps on one bit in scan_shift, build/signoff/bsm_top_eco); with the threshold voltage swaps and SRAM clock driver moves in the same stage: -1.9 ps at FF on 8 endpoints, scan_shift met (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst; the bank write-data pins share one net per bit across the eight banks, whose rerouting moves their hold after the stage has read it); lane closed, top open After the second ECO round FF hold reads -8.2 ps on 112 endpoints (crossbar pins into lanes 4 to 6 and the AR FIFO, read met by the editing session before routing) and SS -0.3 ps on one synchronizer (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). The third round aims its delay cells at 10 ps (15 ps where setup has over 250 ps), since routing the second round clocked lanes 4 to 6 about 9 ps later at FF: -8.7 ps at FF on 10 endpoints, SS and TT met (build/signoff/bsm_top, runs/top_eco_round3.rst). A fourth round, not the default, reads -0.8 ps on the tag SRAM's addr_in[6] alone, whose setup leaves no room for a delay cell (build/signoff/bsm_top_eco5); open. On the rebuilt top after its first ECO round (751 delay cells): -6.2 ps at FF on 42 endpoints, crossbar data into lane 5; SS and TT met; flat FF hold -17.8 ps (sign-off and flat timing on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: -45.3 ps at FF on 870 endpoints, -25.3 ps at SS on 37 (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: FF hold -15.1 ps after the first; -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39, -4.3 ps at TT on 4 after the second, scan links, the worst captured through one of the round's clock split buffers (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
    * - C7
      - 987 ps of slew at the fab test mux input and 716 ps at the test enables of gates that the tree builder cloned.
      - moderate
      - scan_clk is buffered every 80 um to the fab test mux, and with the tree builder only above the gates no gate is cloned.
        In the default tree, repair_design now runs with the test pins free, which it skipped under case analysis (slew misses at global route from 174 pins to 42, worst 497 ps on bank read data).
-     - runs/top_clock_taps.rst (no clone in taps 3), runs/top_sram_clocks.rst; routed, sign-off reads 140 pins over 320 ps at SS, worst 441.6 ps (build/signoff/bsm_top_routed, runs/top_hold_eco.rst); 146 at SS, worst 442.5 ps, after the ECO with threshold voltage swaps (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst); open The second ECO round sizes up the 284 drivers of pins over 300 ps at SS: 17 pins over 320 ps at SS, 11 at TT, 22 at FF (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). After the third round: 15 at SS, 11 at TT, 22 at FF (build/signoff/bsm_top, runs/top_eco_round3.rst); open. On the rebuilt top after its first ECO round, without the later rounds' sizing: 185 pins at SS, 49 at TT, 63 at FF, worst 453 ps at a hold cell's output (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: 205 pins at SS, 41 at TT, 61 at FF (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open.
+     - runs/top_clock_taps.rst (no clone in taps 3), runs/top_sram_clocks.rst; routed, sign-off reads 140 pins over 320 ps at SS, worst 441.6 ps (build/signoff/bsm_top_routed, runs/top_hold_eco.rst); 146 at SS, worst 442.5 ps, after the ECO with threshold voltage swaps (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst); open The second ECO round sizes up the 284 drivers of pins over 300 ps at SS: 17 pins over 320 ps at SS, 11 at TT, 22 at FF (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). After the third round: 15 at SS, 11 at TT, 22 at FF (build/signoff/bsm_top, runs/top_eco_round3.rst); open. On the rebuilt top after its first ECO round, without the later rounds' sizing: 185 pins at SS, 49 at TT, 63 at FF, worst 453 ps at a hold cell's output (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: 205 pins at SS, 41 at TT, 61 at FF (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: 9 pins at SS (worst 337.7 ps), 6 at TT and 6 at FF, after the second round sized 323 cells (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
    * - C8
      - The pending row for the targets file listed no miss.
      - minor

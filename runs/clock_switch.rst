@@ -62,8 +62,18 @@ Every run of the switch test so far, and the netlists that it read:
      - the same lane
      - 80 switches, seeds 1 to 3, with the static pulse and delayed mux runs
      - pass: shortest phase 0.444 / 0.444 ns on every seed, 0 bench errors, clock pulse pass in both modes at SS and FF, mux delay runs pass
+   * - this record, after 668d330
+     - ``6_final.v`` of this machine's rebuilt top of 8317477, routed without an ECO round (runs/top_rebuild_leaf_lane.rst)
+     - ``6_final.v`` of the rebuilt lane (its sign-off database of 8317477)
+     - 88 switches, seeds 1 to 3, with the static pulse runs; the delayed mux run was stopped at the session's end
+     - switch runs and clock pulse pass (shortest phase 0.4440 ns, 0 bench errors); the target gave no result as a whole
+   * - this record, after 629e742
+     - ``6_final.v`` of that top after its second ECO round (flow of f3caf40, runs/top_eco_full_reroute.rst)
+     - the same lane
+     - 88 switches a seed on seeds 1 to 3 (67 or 68 with misses in flight, 74 or 75 with an AXI4-Lite write open), with the static pulse and delayed mux runs (808 clk_sel changes at each of SS and FF, at three phase offsets of the PLLs)
+     - pass: shortest phase 0.4440 ns on every seed, 0 bench errors; clock pulse pass in both modes at SS and FF (core root slack 4.0 ps, mux output 13.1 ps); mux delay runs pass (shortest 0.4390 ns at SS against 0.4375 ns, 0.4430 ns at FF against 0.4415 ns)
 
-The last five rows ran the test as it stands now, and the end of the next section compares it with the earlier test.
+The last seven rows ran the test as it stands now (the last two with 88 switches a seed), and the end of the next section compares it with the earlier test.
 
 Switch test
 -----------
@@ -297,4 +307,4 @@ Not checked
 * Metastability. No run models a synchronizer that resolves late, and static timing gives the resolution time above.
 * About a quarter of the switches met no AXI4 read in flight (19 to 22 of 80 a seed).
 * The runs of commit 3e22f8c do not name their top database, so the present test is not tied to the fe49345 top, whose only recorded switch run is the 20-switch one.
-* No run of ``make clock-switch`` is recorded after the change of machine, so neither the databases rebuilt there, nor the routed taps 3 top, nor the lane with its hold ECO has been switched.
+* No run of ``make clock-switch`` is recorded on the databases of the machine of 2026-12-25 or on the routed taps 3 top. The last two rows are this machine's rebuilt databases.

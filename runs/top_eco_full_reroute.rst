@@ -115,3 +115,20 @@ Started on round 1's routed database as soon as round 1 ended:
      - 52,504, 10.0%
 
 The worst func_hi path still starts at u_tag_pipeline/compare_channel[1]; its endpoints are now the tag pipeline's staged_valid[3] (-76.6 ps), the queues' read pointers (-59.7 ps) and the grant's registers (-52.8 ps). The worst hold paths, at FF and at SS, are scan links between registers of the crossbar and of the R FIFO's entries. The worst at FF (-11.1 ps, u_tag_pipeline/g_engine[2].replay_q to the scan input of u_crossbar/g_lane[6].data_q[81], through a delay cell of this round) is captured through one of this round's clock split buffers (clock_split_5, 54.3 ps at FF), which the editing session put in ahead of its hold repair; that session's own estimate before routing read -7.6 ps as the worst FF hold once its delay cells were in. The other rows were not read one by one. The third round's script aims its delay cells higher for this reason (runs/top_eco_round3.rst), and was not run on this top, since a round takes about 110 minutes from extraction to the final reports and the session's sign-off run had to follow.
+
+Sign-off of round 2
+-------------------
+
+``make -j2 views`` and ``make views-commit`` (commit 6cfce9e), then the whole run, at commit 48d9e7c:
+
+.. code-block:: text
+
+   signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top
+
+It ends in SIGNOFF FAIL, 26 checks passed (lock, rebuilt 7 of 7, size, design, placement, structure, equiv, grid, bench 16 of 16, coverage, crossings 12 of 12, parasitics, corners, macros, power, lvs, ir, exceptions, constrained, sdc, routing, mutants, rtl, gatesim 20 of 20, levels, goals); slack and electrical open on their pending rows; clocks and drc failed. The run took 62 minutes, 58 of them in drc.
+
+- slack: setup -76.6 ps in func_hi at SS on 146 of 20,770 endpoints (TNS -2.93 ns), u_tag_pipeline/compare_channel[1] to u_tag_pipeline/staged_valid[3]; func_lo met. Hold -11.1 ps at FF on 38 endpoints (u_tag_pipeline/g_engine[2].replay_q to u_crossbar/g_lane[6].data_q[81]/SI), -10.9 ps at SS on 39 (u_grant/entry_set[54] to u_grant/g_lane[4].valid_q[1]/SI), -4.3 ps at TT on 4, in every mode.
+- electrical: slew 9 pins over 320 ps at SS (worst 337.7 ps at _36890_/Y), 6 at TT and 6 at FF (worst 334.2 ps at _61270_/B); capacitance passes.
+- clocks: clock slew passes in every mode, so the pending row for it no longer matched a miss, and the check fails on that row ('nothing fails under the pending row'); the row is now removed. Port-register skew: 54.2 ps at SS (u_queue5/write_pointer[1], 65 of 897 port registers over 44.4 ps), 49.9 ps at TT on 6, 47.4 ps at FF on 4.
+- ir: 1.78% on VDD and 1.75% on VSS (limit 2.0%).
+- drc: rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm) fails at two markers, (196.614, 201.579) and (414.342, 201.579), on 397 of the die's 1,984 windows. Both are at the same point of a lane, lane coordinates (29.00, 34.72), in lanes 2 and 5. Read in the lane's GDS (klayout, build/flow/bsm_lane/6_final.gds): a routed via of the lane (VIA12 at 28.980 to 28.998, 34.740 to 34.758) stands about 21 nm corner to corner from a V1 inside the clock gate cell ICGx8DC_ASAP7_75t_L of u_input/u_half0/g_beat[5].u_gate/u_icg (29.008 to 29.026, 34.704 to 34.722). So every lane copy carries it, and the top's run saw it where its sampled windows covered lanes 2 and 5. The lane's own whole run at commit 8317477 passed drc on 36 of its 98 windows, which did not include that point. The lane's SIGNOFF PASS therefore stands on a layout with a known DRC error. It was not mended in this session: mending it takes a lane ECO (for example a blockage or another access to that pin, then a route), the lane's sign-off, views and the top's run again.
