@@ -129,7 +129,7 @@ Insertion delays
 
 The clock arrivals change with every routed top, so they stand together in this one table, with those that no run has measured.
 
-.. list-table:: Clock arrivals; flat rows on the final netlists of the top of commit b8fb13d, Liberty rows read from the views of commit fe49345 and not read again from the present views
+.. list-table:: Clock arrivals; flat rows on the final netlists of the top after its second ECO round on the machine of 2026-12-26 (flow of commit f3caf40), Liberty rows read from the views of commit fe49345 and not read again from the present views
    :header-rows: 1
 
    * - figure
@@ -138,20 +138,20 @@ The clock arrivals change with every routed top, so they stand together in this 
      - limit
      - run
    * - latest core register after the selected PLL pin, flat over the top and eight lanes
-     - 780.8 ps
-     - 552.0 ps
+     - 799.0 ps
+     - 527.7 ps
      - 595 ps
-     - top of b8fb13d (``make flat-timing``)
+     - second ECO round's top (``make flat-timing``, runs/top_eco_full_reroute.rst)
    * - core-register skew over every lane and the top
-     - 203.8 ps
-     - 163.7 ps
+     - 245.8 ps
+     - 157.9 ps
      - 100 ps
-     - top of b8fb13d (``make flat-timing``)
+     - second ECO round's top (``make flat-timing``, runs/top_eco_full_reroute.rst)
    * - latest cfg_clk register after the PLL pin
-     - 471.5 ps
-     - 320.3 ps
+     - 418.6 ps
+     - 281.9 ps
      - 420 ps
-     - top of b8fb13d (``make flat-timing``)
+     - second ECO round's top (``make flat-timing``, runs/top_eco_full_reroute.rst)
    * - pll_hi_clk to the earliest and latest register, top Liberty (func_hi, rising)
      - 53.2 to 783.9 ps
      - 33.0 to 565.5 ps
@@ -195,8 +195,8 @@ Each side of a search port then gets 40% of the core period, 355.6 ps in func_hi
 core_clk_out leaves the core root ahead of the block's tree, so the engine's tree from the core_clk_out pin must add the difference between the pin's arrival and the reference register's.
 An engine clocked earlier than the reference costs the block's outputs setup time and its inputs hold time by the difference, and an engine clocked later does the reverse.
 Neither arrival has been reported by a run. Both can be read with the hand-off SDC on the block's netlist and SPEF.
-The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and these databases miss it by 170.6 ps at SS (Open items).
-The block's port registers are themselves spread around the mean, by up to 78.9 ps at SS in the top's whole sign-off run, against 44.4 ps allowed.
+The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and the second ECO round's database misses it by 204.0 ps at SS, partly because that round's useful skew delayed the latest registers (Open items).
+The block's port registers are themselves spread around the mean, by up to 54.2 ps at SS in the top's whole sign-off run on the second ECO round's database, against 44.4 ps allowed.
 
 The AXI4-Lite ports, clk_sel_ack and the west control inputs count their delays from the arrival of cfg_clk at the cfg_clk_out pin, with 55% of the cfg_clk period on each side (977.8 ps in func_hi, 1,466.7 ps in func_lo).
 The AXI4-Lite master's own tree from the cfg_clk_out pin is therefore part of its share.
@@ -324,16 +324,16 @@ Power is at the typical corner (0.7 V) on the testbench's workload, in which all
      - run
    * - func_hi, workload
      - block total as the sign-off command counts it
-     - 154.3 mW
-     - top's sign-off run
+     - 153.0 mW
+     - top's sign-off run on the second ECO round's top of 2026-12-26
    * - func_hi, workload
      - standard cells of the top and eight lanes
-     - 117.9 mW
-     - top of b8fb13d (``make idle-power``)
+     - 112.1 mW
+     - second ECO round's top of 2026-12-26 (``make idle-power``)
    * - func_hi, idle, both PLLs running
      - standard cells of the top and eight lanes
-     - 10.4 mW, 8.8% of full load (limit 15%)
-     - top of b8fb13d (``make idle-power``)
+     - 10.3 mW, 9.2% of full load (limit 15%)
+     - second ECO round's top of 2026-12-26 (``make idle-power``)
    * - func_hi, workload
      - one lane
      - 6.20 mW
@@ -388,7 +388,7 @@ Views
 -----
 
 ``make views`` writes every view of both levels into ``build/views`` from the final databases under ``build/flow``, and ``make views-commit`` copies the small ones into ``views/``.
-The committed views were made from the top's final database of commit fe49345 (sha256 0798e3a2) and the lane's (ed85f2b1), and the sign-off configurations compare them with a fresh build ([[rebuilt]] entries).
+The committed views were made from the top's final database after its second ECO round on the machine of 2026-12-26 (commit 6cfce9e) and the rebuilt lane's (commit 8317477), and the sign-off configurations compare them with a fresh build ([[rebuilt]] entries, which pass in the top's whole run on that database).
 
 .. list-table::
    :header-rows: 1
@@ -440,22 +440,20 @@ Open items
 
 The items below stand in ``signoff/pending`` with their figures, and all but the last are among the README's open items.
 
-* Core clock insertion is 765.6 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a grant entry register that the ECO's useful skew delays, and core-register skew 187.1 ps at SS and 139.0 ps at FF (limit 100 ps) (``make flat-timing`` on the third ECO round's netlists). One tree over the whole band gives its ends long, late branches (*Top clock tree from matched taps*).
-* cfg_clk insertion is 471.6 ps at SS (limit 420 ps) (same run).
-* Top setup in func_hi at SS is -65.8 ps on 89 endpoints (TNS -1.86 ns), led by the miss table's field clock gates, the grant's entry registers and the context SRAM's address (the top's whole sign-off run).
-* Top setup in func_lo at SS is -28.9 ps on 3 endpoints, from m_axi_rid into the read FIFO's entry gates (same run).
-* Top hold at FF is -8.7 ps on 10 endpoints in func_hi and func_lo (7 in scan_shift): the tag pipeline's staged registers and the tag SRAM's addr_in[6]. SS and TT meet hold (same run).
-* The lane signs off (hold +1.3 ps at FF with its hold ECO), and the top's levels check passes through it.
-* Slew exceeds 320 ps on 15 pins at SS (worst 403.6 ps at a placement buffer's input), 11 at TT and 22 at FF, most on the banks' read data into their read registers (same run).
-* The core_clk port registers sit up to 78.9 ps from the mean at SS (limit 44.4 ps), 23 of 897, in ``u_queue3``. Clock slew passes at TT (limit 60 ps) (same run).
+* Core clock insertion is 799.0 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a request queue's read pointer whose clock the second ECO round's useful skew delays, and core-register skew 245.8 ps at SS and 157.9 ps at FF (limit 100 ps) (``make flat-timing`` on the second ECO round's netlists of 2026-12-26). cfg_clk insertion meets its limit there (418.6 ps at SS).
+* Top setup in func_hi at SS is -76.6 ps on 146 endpoints (TNS -2.93 ns), all launched by the tag pipeline's compare registers; func_lo meets setup (the top's whole sign-off run on that database).
+* Top hold is -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39 and -4.3 ps at TT on 4, all scan links (same run).
+* The lane signs off (setup +3.3 ps, hold +1.0 ps), and the top's levels check passes through it; but the top's drc check finds one V1.S.2 error inside the lane's layout, at a point that the lane's own sampled windows miss (same run).
+* Slew exceeds 320 ps on 9 pins at SS (worst 337.7 ps), 6 at TT and 6 at FF (same run).
+* The core_clk port registers sit up to 54.2 ps from the mean at SS (limit 44.4 ps), 65 of 897, in ``u_queue5``. Clock slew passes in every mode (same run).
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2 and 5, but 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, from bank-window waits (*Grant phase alignment*).
-* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (``make views-check`` on the third ECO round's views).
+* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (``make views-check`` on the third ECO round's views of the machine before).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.
 
 The flow also holds a clock distribution from matched taps for the top (``TOP_TREE=top_taps``), which is not signed off and not in these databases (*Top clock tree from matched taps*).
 
 The lane's leaf-buffer tree (``LANE_TREE=lane_leaves``) is now the lane's default, and its whole sign-off run ends in SIGNOFF PASS (*Lane with leaf buffers, adopted*).
 The lane's abstract is unchanged, but its Liberty and hand-off SDCs in views/ are now that lane's, with a mean clock arrival of 154.1 ps at SS in place of 198.7 ps.
-The top's views in views/ and the top's figures in this document still come from the third ECO round, which was built on the TritonCTS lane and the frozen RTL on a machine that is gone.
+The top's views in views/ and the top's figures in the open items above come from the second ECO round on the machine of 2026-12-26, built on the leaf-buffer lane and the RTL with the R channel register; figures elsewhere that name an earlier run were not measured again.
 The lane figures of the clock table above (223.6 ps latency) are that older lane's.
 A top built on the new lane and on the RTL with the R channel register has to be routed, signed off and its views rebuilt before a release.

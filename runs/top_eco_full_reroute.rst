@@ -125,10 +125,22 @@ Sign-off of round 2
 
    signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top
 
-It ends in SIGNOFF FAIL, 26 checks passed (lock, rebuilt 7 of 7, size, design, placement, structure, equiv, grid, bench 16 of 16, coverage, crossings 12 of 12, parasitics, corners, macros, power, lvs, ir, exceptions, constrained, sdc, routing, mutants, rtl, gatesim 20 of 20, levels, goals); slack and electrical open on their pending rows; clocks and drc failed. The run took 62 minutes, 58 of them in drc.
+It ends in SIGNOFF FAIL, 26 checks passed (lock, rebuilt 7 of 7, size, design, placement, structure, equiv, grid, bench 16 of 16, coverage, crossings 12 of 12, parasitics, corners, macros, power, lvs, ir, exceptions, constrained, sdc, routing, mutants, rtl, gatesim 20 of 20, levels, goals); slack and electrical open on their pending rows; clocks and drc failed. The run took 58 minutes; its drc check, which runs beside the others, took 57.8 of them.
 
 - slack: setup -76.6 ps in func_hi at SS on 146 of 20,770 endpoints (TNS -2.93 ns), u_tag_pipeline/compare_channel[1] to u_tag_pipeline/staged_valid[3]; func_lo met. Hold -11.1 ps at FF on 38 endpoints (u_tag_pipeline/g_engine[2].replay_q to u_crossbar/g_lane[6].data_q[81]/SI), -10.9 ps at SS on 39 (u_grant/entry_set[54] to u_grant/g_lane[4].valid_q[1]/SI), -4.3 ps at TT on 4, in every mode.
 - electrical: slew 9 pins over 320 ps at SS (worst 337.7 ps at _36890_/Y), 6 at TT and 6 at FF (worst 334.2 ps at _61270_/B); capacitance passes.
 - clocks: clock slew passes in every mode, so the pending row for it no longer matched a miss, and the check fails on that row ('nothing fails under the pending row'); the row is now removed. Port-register skew: 54.2 ps at SS (u_queue5/write_pointer[1], 65 of 897 port registers over 44.4 ps), 49.9 ps at TT on 6, 47.4 ps at FF on 4.
 - ir: 1.78% on VDD and 1.75% on VSS (limit 2.0%).
 - drc: rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm) fails at two markers, (196.614, 201.579) and (414.342, 201.579), on 397 of the die's 1,984 windows. Both are at the same point of a lane, lane coordinates (29.00, 34.72), in lanes 2 and 5. Read in the lane's GDS (klayout, build/flow/bsm_lane/6_final.gds): a routed via of the lane (VIA12 at 28.980 to 28.998, 34.740 to 34.758) stands about 21 nm corner to corner from a V1 inside the clock gate cell ICGx8DC_ASAP7_75t_L of u_input/u_half0/g_beat[5].u_gate/u_icg (29.008 to 29.026, 34.704 to 34.722). So every lane copy carries it, and the top's run saw it where its sampled windows covered lanes 2 and 5. The lane's own whole run at commit 8317477 passed drc on 36 of its 98 windows, which did not include that point. The lane's SIGNOFF PASS therefore stands on a layout with a known DRC error. It was not mended in this session: mending it takes a lane ECO (for example a blockage or another access to that pin, then a route), the lane's sign-off, views and the top's run again.
+
+Project checks on round 2's final netlists
+------------------------------------------
+
+Run from flow/'s final files of round 2 after the sign-off run (``make flat-timing``, ``make idle-power``, ``make slvt``, ``make final-floorplan-check``, ``make scan-shift``, ``make clock-switch``):
+
+- Flat timing (build/flat): the setup and hold rows equal the top's sign-off figures (func_hi SS setup -76.6 ps, hold -10.9 ps at SS and -11.1 ps at FF), and func_lo and scan_shift meet setup. Insertion from pll_hi_clk is 799.0 ps at SS and 527.7 ps at FF (limit 595), core-register skew 245.8 ps at SS and 157.9 ps at FF (limit 100), both now at u_queue3/read_pointer[0], and cfg_clk insertion 418.6 ps at SS and 281.9 ps at FF (limit 420). After round 1 the insertion and skew at SS were 673.6 and 134.1 ps. Round 2's useful skew chains delay the clocks of registers whose data miss setup, such as the queues' read pointers, so the latest register moved later by about 125 ps. On this top, setup and the insertion and skew targets pull against each other.
+- Idle power: 10.3 mW idle against 112.1 mW at full load for the standard cells of the top and eight lanes, 9.2% (limit 15%), PASS.
+- SLVT share: 8.9% with eight lanes (top 10.0%, lane 8.6%; limit 28%), PASS.
+- Final floorplan: top 51.8% at start, 52.7% final, widest channel between lanes 11.66 um; lane 57.9% and 61.7%; PASS.
+- Scan shift: lane 2 chains and top 16 chains (66,825 scan flops), 0 failures, PASS.
+- Clock switch: three seeds of 88 clk_sel changes on both final netlists, shortest phase 0.4440 ns, 0 bench errors; pulse width at SS and FF in func_hi and func_lo (least slack 4.0 ps at the core root, func_hi SS); the mux alone with the final database's SDF, 808 changes at each of SS and FF, shortest 0.4390 ns at SS (limit 0.4375 ns there) and 0.4430 ns at FF (limit 0.4415 ns); PASS (runs/clock_switch.rst).
