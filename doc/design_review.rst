@@ -173,7 +173,7 @@ These cases were found by reading the first routed databases and their sign-off 
      - One TritonCTS tree over the 600 um band gave its ends long, late branches: flat at SS the latest register is 784.7 ps from the PLL pin and core-register skew 194.7 ps.
      - serious
      - A scripted trunk with matched taps under each lane and at the centre, local trees below each tap, and a budget per segment in the plan. It is built by ``TOP_TREE=top_taps``. Routed, it read 908.0 ps flat insertion and 276.7 ps skew at SS, because one crossbar gate's clock pin has 613 ps of slew, so it is not adopted.
-     - runs/top_clock_taps.rst (flat at the tree stage: insertion 746.9 ps against 796.4 ps, skew 298.5 ps against 316.2 ps); ``make -C flow top-tree-segments``; flat on the third ECO round's final netlists, insertion 765.6 ps and core-register skew 187.1 ps at SS (``make flat-timing``, runs/top_eco_round3.rst); open Rebuilt on the leaf-buffer lane with its first ECO round, flat at SS: insertion 733.6 ps, core-register skew 145.7 ps (``make flat-timing`` on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: insertion 672.5 ps and skew 132.9 ps at SS, 468.6 and 107.5 ps at FF (build/signoff/bsm_top and ``make flat-timing`` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open.
+     - runs/top_clock_taps.rst (flat at the tree stage: insertion 746.9 ps against 796.4 ps, skew 298.5 ps against 316.2 ps); ``make -C flow top-tree-segments``; flat on the third ECO round's final netlists, insertion 765.6 ps and core-register skew 187.1 ps at SS (``make flat-timing``, runs/top_eco_round3.rst); open Rebuilt on the leaf-buffer lane with its first ECO round, flat at SS: insertion 733.6 ps, core-register skew 145.7 ps (``make flat-timing`` on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: insertion 672.5 ps and skew 132.9 ps at SS, 468.6 and 107.5 ps at FF (build/signoff/bsm_top and ``make flat-timing`` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: 673.6 and 134.1 ps at SS after the first; 799.0 ps insertion and 245.8 ps skew at SS (527.7 and 157.9 ps at FF) after the second, whose useful skew delays the latest registers, u_queue3/read_pointer[0], for setup (``make flat-timing`` on the second ECO round's top, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
    * - C2
      - The lane's tree takes 235 to 272 ps from its pin against 165 ps planned, so the lane alone uses half of the 595 ps insertion limit.
      - serious
@@ -183,7 +183,7 @@ These cases were found by reading the first routed databases and their sign-off 
      - cfg_clk reaches its registers at 491.8 ps (limit 420 ps), and the divider sat on the trunk's first buffer.
      - moderate
      - The divider group sits at the trunk's root buffer, and the cfg registers get leaf buffers below their root.
-     - runs/top_clock_taps.rst (424.8 ps flat at the tree stage, against 488.4 ps); 471.6 ps flat at SS on the third ECO round's final netlists (runs/top_eco_round3.rst); open On the rebuilt top after its first ECO round, 449.8 ps at SS and 300.1 ps at FF (flat timing on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: 418.3 ps at SS and 281.6 ps at FF, within the limit (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); met on that database, to be read again after its ECO rounds.
+     - runs/top_clock_taps.rst (424.8 ps flat at the tree stage, against 488.4 ps); 471.6 ps flat at SS on the third ECO round's final netlists (runs/top_eco_round3.rst); open On the rebuilt top after its first ECO round, 449.8 ps at SS and 300.1 ps at FF (flat timing on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: 418.3 ps at SS and 281.6 ps at FF, within the limit (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); met on that database, to be read again after its ECO rounds. After this machine's top's first two ECO rounds: 418.9 ps at SS after the first, 418.6 ps at SS and 281.9 ps at FF after the second, within the limit (``make flat-timing``, runs/top_eco_full_reroute.rst); met on this database.
    * - C4
      - SRAM clock pins hung on register leaf nets added their load to those leaves: clock slew 137.9 ps (limit 60 ps) and port-register skew 60.7 ps in u_queue3.
      - moderate
