@@ -12,9 +12,9 @@ These notes give what chip integration needs to place, clock, power and test the
 Release
 -------
 
-These notes describe the databases built by the scripts of commit 679f95e with the default flow: the lane with its hold ECO stage, and the top with its ``top_tree`` clock distribution and three ECO rounds on its routed database (``TOP_ECO=hold3``).
+These notes describe the databases built on the machine of 2026-12-26 with the default flow: the lane of commit 8317477 with leaf buffers under its row gates and its hold ECO stage, and the top of the flow of commit f3caf40 with its ``top_tree`` clock distribution and two ECO rounds on its routed database (``TOP_ECO=hold2``, the default).
 The views in ``views/`` were made from these databases.
-The block is not signed off. The top's whole sign-off run on them ends in SIGNOFF OPEN, with slack, electrical and clocks open on the rows of ``signoff/pending`` (Open items), and the lane's run ends in SIGNOFF PASS.
+The block is not signed off. The top's whole sign-off run on them ends in SIGNOFF FAIL: slack and electrical are open on the rows of ``signoff/pending``, and clocks and drc fail (Open items). The lane's run ends in SIGNOFF PASS, but the top's drc check finds an error inside the lane's layout.
 
 Every figure names its run. The sign-off figures and the clock figures come from these runs on these databases:
 

@@ -38,11 +38,13 @@ LANE_ECO ?= hold
 routed_bsm_lane := $(if $(filter hold,$(LANE_ECO)),5_3_eco,5_2_route)
 # The top's final stage reads its routed database, or with TOP_ECO=hold the
 # hold ECO made on it (flow/scripts/top_eco.tcl), with TOP_ECO=hold2 the
-# second ECO round made on that (flow/scripts/top_eco2.tcl), or with
-# TOP_ECO=hold3, the default, the third round made on the second's
+# second ECO round made on that (flow/scripts/top_eco2.tcl), the default, or
+# with TOP_ECO=hold3 the third round made on the second's
 # (flow/scripts/top_eco3.tcl), or with TOP_ECO=hold4 the fourth made on the
-# third's (flow/scripts/top_eco4.tcl).
-TOP_ECO ?= hold3
+# third's (flow/scripts/top_eco4.tcl). The second round is the default
+# because the README's top figures come from its database
+# (runs/top_eco_full_reroute.rst); the third was not run on that top.
+TOP_ECO ?= hold2
 routed_bsm_top := $(if $(filter hold4,$(TOP_ECO)),5_6_eco,$(if $(filter hold3,$(TOP_ECO)),5_5_eco,$(if $(filter hold2,$(TOP_ECO)),5_4_eco,$(if $(filter hold,$(TOP_ECO)),5_3_eco,5_2_route))))
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

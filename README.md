@@ -18,7 +18,7 @@ Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze);
 The build folder did not survive a change of machine on 2026-12-25, and again on 2026-12-26, when the routed first-round top's sign-off run was in flight. Both levels were built again on this machine from the committed files, on the leaf-buffer lane and the RTL with the R channel register. The figures below name their runs; those of the lost databases say so.
 
 - The lane signs off, but the top's run found a DRC error in its layout at a point that the lane's sampled windows miss (below). Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks. It was built again on this machine from the committed files, where its hold ECO now routes every signal net again (runs/lane_eco_reroute.rst), and signed off again with `--record` at commit 8317477 (build/signoff/bsm_lane: setup +3.3 ps, hold +1.0 ps). Its mean clock arrival for the top is 154.1 ps at SS.
-- The top was built again on this machine on that lane (commit 8317477, runs/top_rebuild_leaf_lane.rst) and routed with 0 violations. Two ECO rounds followed on it, each routing every signal net again on its guide, which ended the DRT-1231 stops of earlier rounds: both routed with 0 violations at their first run, in 82 and 93 minutes (`make -C flow THREADS=8 TOP_ECO=hold top-gds top-final-timing`, then `TOP_ECO=hold2`, with the flow of commit f3caf40; runs/top_eco_full_reroute.rst). The third round, which the Makefile's default `TOP_ECO=hold3` names, was not run on this top.
+- The top was built again on this machine on that lane (commit 8317477, runs/top_rebuild_leaf_lane.rst) and routed with 0 violations. Two ECO rounds followed on it, each routing every signal net again on its guide, which ended the DRT-1231 stops of earlier rounds: both routed with 0 violations at their first run, in 82 and 93 minutes (`make -C flow THREADS=8 TOP_ECO=hold top-gds top-final-timing`, then `TOP_ECO=hold2`, with the flow of commit f3caf40; runs/top_eco_full_reroute.rst). The Makefile's default is now `TOP_ECO=hold2`, so that `make signoff` builds this database; the third round (`TOP_ECO=hold3`) was not run on this top.
 - The top's whole sign-off run with `--record` on the second round's database (build/signoff/bsm_top, at commit 48d9e7c) ends in SIGNOFF FAIL: 26 checks pass, among them lvs, routing, ir (1.78%), gatesim 20 of 20, bench 16 of 16, equiv, crossings 12 of 12, mutants and rebuilt 7 of 7. slack and electrical are open on their pending rows: setup -76.6 ps in func_hi at SS on 146 endpoints (TNS -2.93 ns), func_lo met; hold -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39; slew 9 pins over 320 ps at SS. clocks failed on port-register skew (54.2 ps, listed) and on its clock-slew pending row, which matched no miss, since clock slew now passes; that row is removed. drc fails rule V1.S.2 at two markers, the same point inside the lane's layout in lanes 2 and 5: a routed via beside the clock gate cell of u_input/u_half0/g_beat[5] stands 21 nm corner to corner from the cell's own V1, against 23 nm. Every lane copy carries it. The lane's own run, which signs off, sampled 36 of its 98 windows and missed that point. It is not mended yet (runs/top_eco_full_reroute.rst).
 - The project's own checks on the same final netlists: scan shift (16 chains, 66,825 scan flops), SLVT share (8.9% with eight lanes), the final floorplan check and the clock-switch test (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; pulse width at SS and FF; and the delayed run of the mux with the final database's SDF at SS and FF, 808 changes each, shortest phase 0.4390 ns at SS against its limit of 0.4375 ns) pass. Flat timing fails on insertion (799.0 ps at SS, limit 595; 527.7 ps at FF) and core-register skew (245.8 ps at SS, 157.9 ps at FF, limit 100). The second round's useful skew delayed the clocks of registers whose data missed setup, and the latest register is now one of them (u_queue3/read_pointer[0]); after the first round the figures were 673.6 and 134.1 ps. cfg_clk insertion meets its limit (418.6 ps at SS, limit 420). The flat slack rows equal the top's sign-off figures. Idle power passes at 9.2% of full load.
 - signoff/pending lists the top's misses with the second round's figures. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps, FF hold -8.7 ps) is described in runs/top_eco_round3.rst; its databases are gone.
