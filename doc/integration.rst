@@ -447,7 +447,7 @@ The items below stand in ``signoff/pending`` with their figures, and all but the
 * Slew exceeds 320 ps on 9 pins at SS (worst 337.7 ps), 6 at TT and 6 at FF (same run).
 * The core_clk port registers sit up to 54.2 ps from the mean at SS (limit 44.4 ps), 65 of 897, in ``u_queue5``. Clock slew passes in every mode (same run).
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2 and 5, but 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, from bank-window waits (*Grant phase alignment*).
-* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (``make views-check`` on the third ECO round's views of the machine before).
+* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs in 7 of 12 cases: by 0.33 ps at SS and 0.16 ps at FF in each of the lane's, and by 3.16 ps in the top's func_lo at FF; hold agrees in every case (``make views-check`` on the views of 2026-12-26).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.
 
 The flow also holds a clock distribution from matched taps for the top (``TOP_TREE=top_taps``), which is not signed off and not in these databases (*Top clock tree from matched taps*).

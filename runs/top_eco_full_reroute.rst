@@ -144,3 +144,5 @@ Run from flow/'s final files of round 2 after the sign-off run (``make flat-timi
 - Final floorplan: top 51.8% at start, 52.7% final, widest channel between lanes 11.66 um; lane 57.9% and 61.7%; PASS.
 - Scan shift: lane 2 chains and top 16 chains (66,825 scan flops), 0 failures, PASS.
 - Clock switch: three seeds of 88 clk_sel changes on both final netlists, shortest phase 0.4440 ns, 0 bench errors; pulse width at SS and FF in func_hi and func_lo (least slack 4.0 ps at the core root, func_hi SS); the mux alone with the final database's SDF, 808 changes at each of SS and FF, shortest 0.4390 ns at SS (limit 0.4375 ns there) and 0.4430 ns at FF (limit 0.4415 ns); PASS (runs/clock_switch.rst).
+- Hand-off views: ``make views-check`` FAILS. Hold agrees in all 12 level, mode and corner cases, but the worst setup slack read with the hand-off SDC differs from sign-off's constraints in 7 of them: by 0.33 ps at SS and 0.16 ps at FF in each of the lane's six (3.61 against 3.28 ps in func_hi at SS), and by 3.16 ps in the top's func_lo at FF (248.25 against 245.10 ps); the check allows 0.1 ps. The cause listed under the pending row handoff_sdc, one reference register per clock for both corners, is the likely one, but these cases were not traced one by one.
+- Clocks group alone after the clock-slew row was removed (``signoff run signoff/bsm_top.toml --only clocks -j 4 --out build/signoff/bsm_top_clocks``): OPEN, 24 of 27 items passed; the three port-skew items fail on their pending row.

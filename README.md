@@ -65,7 +65,7 @@ Open items:
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
 - The lane's tree now reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The rebuilt lane's setup (+3.3 ps) and hold (+1.0 ps) are thin (build/signoff/bsm_lane, commit 8317477), and flat timing inside the top has read a lane's hold 4 to 6 ps worse than the lane alone.
 - The top has not been signed off: its whole run ends in SIGNOFF FAIL, with the misses above.
-- The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` differs by 0.68 ps in one of 12 cases, the top's func_hi at FF (runs/top_eco_round3.rst, runs/handoff_views.rst).
+- The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` fails: on this machine's views the worst setup slack differs by 0.33 ps at SS and 0.16 ps at FF in each of the lane's six cases and by 3.16 ps in the top's func_lo at FF, against its 0.1 ps; hold agrees in all 12 (runs/top_eco_full_reroute.rst, runs/handoff_views.rst).
 - The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with the delay run of the mux alone, which passes on the second round's netlists (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
 
 ## Tools
