@@ -131,7 +131,7 @@ It ends in SIGNOFF FAIL, 26 checks passed (lock, rebuilt 7 of 7, size, design, p
 - electrical: slew 9 pins over 320 ps at SS (worst 337.7 ps at _36890_/Y), 6 at TT and 6 at FF (worst 334.2 ps at _61270_/B); capacitance passes.
 - clocks: clock slew passes in every mode, so the pending row for it no longer matched a miss, and the check fails on that row ('nothing fails under the pending row'); the row is now removed. Port-register skew: 54.2 ps at SS (u_queue5/write_pointer[1], 65 of 897 port registers over 44.4 ps), 49.9 ps at TT on 6, 47.4 ps at FF on 4.
 - ir: 1.78% on VDD and 1.75% on VSS (limit 2.0%).
-- drc: rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm) fails at two markers, (196.614, 201.579) and (414.342, 201.579), on 397 of the die's 1,984 windows. Both are at the same point of a lane, lane coordinates (29.00, 34.72), in lanes 2 and 5. Read in the lane's GDS (klayout, build/flow/bsm_lane/6_final.gds): a routed via of the lane (VIA12 at 28.980 to 28.998, 34.740 to 34.758) stands about 21 nm corner to corner from a V1 inside the clock gate cell ICGx8DC_ASAP7_75t_L of u_input/u_half0/g_beat[5].u_gate/u_icg (29.008 to 29.026, 34.704 to 34.722). So every lane copy carries it, and the top's run saw it where its sampled windows covered lanes 2 and 5. The lane's own whole run at commit 8317477 passed drc on 36 of its 98 windows, which did not include that point. The lane's SIGNOFF PASS therefore stands on a layout with a known DRC error. It was not mended in this session: mending it takes a lane ECO (for example a blockage or another access to that pin, then a route), the lane's sign-off, views and the top's run again.
+- drc: rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm) fails at two markers, (196.614, 201.579) and (414.342, 201.579), on 397 of the die's 1,984 windows. Both are at the same point of a lane, lane coordinates (29.00, 34.72), in lanes 2 and 5. Read in the lane's GDS (klayout, build/flow/bsm_lane/6_final.gds): a routed via of the lane (VIA12 at 28.980 to 28.998, 34.740 to 34.758) stands about 21 nm corner to corner from a V1 inside the clock gate cell ICGx8DC_ASAP7_75t_L of u_input/u_half0/g_beat[5].u_gate/u_icg (29.008 to 29.026, 34.704 to 34.722). Read against the cell's LEF, the routed via sits on the M1 of the gate's CLK pin, which the lane's clock net clknet_5_13_0_clk reaches there, and the cell's V1 is the CLK pin's own cut to its M2 (local x 2.332 to 2.350, y 0.144 to 0.162), 10 nm across and 18 nm up from the routed via's corner. The clock net's wires come from the lane's detailed route stage, since its ECO keeps clock wires. So every lane copy carries it, and the top's run saw it where its sampled windows covered lanes 2 and 5. The lane's own whole run at commit 8317477 passed drc on 36 of its 98 windows, which did not include that point. The lane's SIGNOFF PASS therefore stands on a layout with a known DRC error. It was not mended in this session: mending it takes a lane ECO (for example a blockage or another access to that pin, then a route), the lane's sign-off, views and the top's run again.
 
 Project checks on round 2's final netlists
 ------------------------------------------
