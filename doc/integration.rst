@@ -215,8 +215,8 @@ To go from func_hi to func_lo and back:
 #. To return, start pll_hi_clk, and once it runs steadily set clk_sel to 0, again for at least 5 ns.
 #. Wait until clk_sel_ack is 0 before changing clk_sel again.
 
-After clk_sel changes, the old clock stops low within three of its own cycles and the new clock starts after two of its own cycles (interface specification, Clocks).
-No phase at the mux output is shorter than half a pll_hi period.
+After clk_sel changes, the old clock stops low within three of its own cycles, and the new clock's first rising edge comes within three of its own cycles after the old clock's last falling edge (interface specification, Clocks).
+Once the mux has settled after power-up, no phase at its output is shorter than half a pll_hi period.
 clk_sel_ack follows the branch in effect through two synchronizer flops and a register on cfg_clk, so it changes within three cfg_clk cycles after the new clock starts. This count is from the RTL. No run reports the acknowledge time, and the testbench allows 500 ns.
 Stopping pll_lo_clk in func_hi is not specified and was not tested.
 
@@ -278,7 +278,7 @@ Resets
 The resets are active low and asserted asynchronously, and each is released through a two-flop synchronizer on its domain's free clock.
 They may be asserted and released at any time, alone or together, in any order.
 The 64 ns cover the synchronizers, the holding flops, the reset handshake of the asynchronous FIFOs and the slowest clock of each mode, so the domain's clock must run during the reset (plan, Resets).
-The glitch-free mux has no reset, and clk_sel is honoured in every reset state.
+The glitch-free mux has no reset. Its synchronizers and gate latches power up in any state, so the resets must be held low until each PLL has run two cycles with clk_sel steady, which the 64 ns minimum covers when counted from the time both PLLs run. From then on clk_sel is honoured in every reset state.
 STATUS bit 0 reads 1 once the core is out of reset and has finished the walk.
 The constraints bound each reset pin's route to its synchronizer like clk_sel, without a hold check.
 During scan shift the resets must be held inactive.

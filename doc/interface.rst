@@ -45,10 +45,14 @@ Clocks
      - the core clock divided by two, the clock of the AXI4-Lite port
 
 The core clock is pll_hi_clk or pll_lo_clk through a glitch-free multiplexer.
-After clk_sel changes, the old clock stops low within three of its own cycles, and the new clock starts after two of its own cycles.
-No high or low phase of the core clock is shorter than half a period of pll_hi_clk.
+After clk_sel changes, the old clock stops low within three of its own cycles.
+The new branch starts only after the old one has stopped, and the new clock's first rising edge comes within three of its own cycles after the old clock's last falling edge.
+Once the multiplexer has settled after power-up (below), no high or low phase of the core clock is shorter than half a period of pll_hi_clk.
 pll_hi_clk may be stopped only while clk_sel_ack is 1, and must run again before clk_sel returns to 0.
 clk_sel must hold each value for at least 5 ns, because a shorter pulse can reach one synchronizer and not the other and start both branches. Software changes clk_sel again only after clk_sel_ack has followed it.
+
+The multiplexer's synchronizers and gate latches power up in any state, so both branches can be open, and short phases can reach core_clk_out and cfg_clk_out, until each PLL has run two cycles with clk_sel steady.
+The resets must be held low until then. The 64 ns minimum reset covers this when it is counted from the time both PLLs run.
 
 The search engines are clocked from core_clk_out, so the search ports are synchronous to it in both rate modes.
 The AXI4-Lite port is synchronous to cfg_clk_out and the AXI4 port to fab_clk.
@@ -141,10 +145,12 @@ A request is answered with a zero tile (256 zero pixels) when its channel's cont
 A zero tile takes its place in the port's order like any other answer.
 
 Each request queue holds four requests.
-req_ready is low while the queue is full, during a core reset and during the directory clear that follows it (128 core cycles).
+req_ready is low only while the queue is full, during a core reset and during the directory walk that follows it (128 core cycles).
+An entry is offered again one cycle after its request leaves the queue.
 
 Hit latency is counted from the rising edge that transfers a request to the first rising edge at which row 0 of its answer is valid.
-It is given in the plan for an uncontended hit, which is a request whose tile is resident, whose port has no earlier answer outstanding and whose pixel port is ready.
+It is given in the plan for an uncontended hit.
+That is a request whose tile is resident, whose port has no earlier answer outstanding and whose pixel port is ready, while no other port has a request outstanding and no read of a CTX\_ register or write to CTX_COMMIT is in progress.
 
 AXI4 read master
 ----------------
@@ -215,7 +221,7 @@ Beat k of a burst (k = 0 to 3) carries bytes 32k to 32k+31 of the compressed til
      - 1
      -
 
-The tile at (tile_x, tile_y) of a channel lies at base + tile_y x stride + tile_x x 128, with base and stride from the channel's context.
+The tile at (tile_x, tile_y) of a channel lies at base + tile_y x stride + tile_x x 128, taken modulo 2^40, with base and stride from the channel's context.
 A fill with any beat whose RRESP is not OKAY fails.
 The requests waiting for a failed fill are answered with zero tiles and counted in FILL_ERRORS, and the tile stays absent, so a later request fetches it again.
 An R beat whose RID has no read outstanding is taken and dropped.
@@ -322,7 +328,7 @@ Register map
    * - 0x420
      - STATUS
      - RO
-     - [0] core ready (not in reset and not clearing the directory), [1] clk_sel_ack
+     - [0] core ready (not in reset and not in the directory walk after a core reset), [1] clk_sel_ack
    * - 0x430
      - ZERO_TILES
      - RO
@@ -344,17 +350,18 @@ Register map
      - RO
      - fills issued on the AXI4 port
 
+Bits outside the listed fields read 0 and are ignored when written.
 The counters are 32 bits, wrap at 2^32, and are cleared by a core reset.
 CTX_FRAME(c) valid is 1 only after a commit with valid 1 to channel c, and a cfg reset clears it.
-The NEW_ registers are cleared by a cfg reset, and the other fields of CTX_ registers keep their values.
-Width and height count tiles from 1 to 128; a width or height of 0 makes every tile of the channel lie outside the frame.
+The NEW\_ registers are cleared by a cfg reset, and the other fields of CTX\_ registers keep their values.
+Width and height count tiles. A width or height of 128 to 255 puts every tile inside the frame in that dimension, and 0 puts every tile of the channel outside it.
 
 Context commit
 ~~~~~~~~~~~~~~
 
 A context is written as a pair.
 Software writes NEW_BASE_LO, NEW_BASE_HI, NEW_STRIDE and NEW_FRAME, then writes CTX_COMMIT with the channel number and the valid bit.
-The commit copies the four NEW_ registers and the valid bit into the channel's context as one update.
+The commit copies the four NEW\_ registers and the valid bit into the channel's context as one update.
 Its B response comes only after the core holds the new context, and after the directory has been cleared of the channel's tiles where that is needed.
 
 The channel's tiles are cleared when the commit changes the channel's epoch, and also when the channel's valid bit was 0 before the commit, whatever the epoch.
@@ -367,9 +374,9 @@ The outcome of a commit on the answers:
 * A request accepted before the B response may be answered from either context. Within one port, once an answer has come from the new context, later answers never come from the old one.
 * A commit that changes neither the epoch nor the valid bit (same epoch, already valid) does not clear the directory, so tiles already resident keep being served. Software must change the epoch when the base, stride or frame data change.
 
-Reads of CTX_ registers return the committed context.
+Reads of CTX\_ registers return the committed context.
 While a write is in progress, AWREADY and WREADY stay low after its AW and W transfers until its B transfer.
-While the core is in reset or clearing the directory, AWREADY, WREADY and ARREADY are low.
+While the core is in reset or in the directory walk after a core reset, AWREADY, WREADY and ARREADY are low.
 
 Tile format
 -----------
@@ -422,7 +429,7 @@ Where requests meet on one tile, slot or resource the outcome is as follows.
    * - a hit on a tile whose way is then chosen as a victim
      - a way with a read scheduled (a hit or fill waiter holding its lane's credit, until its last bank word is read) is never a victim, so the hit is answered with its own tile
    * - a resolved hit or a fill waiter whose lane has no credit
-     - it holds no way, and repeats its lookup once its lane returns a credit, so it may become a miss; a lane's credits go to its answers in request order
+     - it holds no way, and repeats its lookup once its lane returns a credit, so it may become a miss. A waiter of a failed fill is answered with a zero tile once it holds a credit. A lane's credits go to its answers in request order.
    * - every way of a set held by granted reads or fills in flight
      - the lookup waits until one of them ends, and engines on other sets go on
    * - a context commit during traffic
@@ -451,17 +458,17 @@ While a reset is low, and from the rising edge at which it falls, no port of its
      - srch\ *e*\ _ (all)
      - Flushes the request queues, the lanes, the pending answers and the fills in flight. Every way of the directory is invalidated by a walk of 128 core cycles after release, with req_ready low. Contexts and valid bits are kept. Counters are cleared.
    * - cfg_rst_n
-     - s_axil_ (all), clk_sel_ack
-     - Idles the AXI4-Lite slave, clears every context valid bit and the NEW_ registers. A write in progress is lost without a B response. Tiles stay resident, but a channel's next commit clears its tiles (its valid bit is 0).
+     - s_axil\_ (all), clk_sel_ack
+     - Idles the AXI4-Lite slave, clears every context valid bit and the NEW\_ registers. A write in progress is lost without a B response. Tiles stay resident, but a channel's next commit clears its tiles (its valid bit is 0). clk_sel_ack keeps showing the clock in effect.
    * - fab_rst_n
-     - m_axi_ (all)
-     - Loses the reads in flight. The core issues them again once the fab domain leaves reset, and their waiting requests are answered as usual.
+     - m_axi\_ (all)
+     - Loses the reads in flight. A read is in flight until its last beat has reached the core, so a read whose beats were all taken just before the reset can be issued again. The core issues them again once the fab domain leaves reset, and their waiting requests are answered as usual. Beats taken before the reset, with or without an error, are dropped with the read. A read issued again is counted once in MISSES.
 
 A core reset cuts a context commit in progress without losing it: the AXI4-Lite slave holds the commit and sends it to the core again after the reset and the walk, and only then answers B.
 A request accepted in the first cycle after req_ready rises again is handled like any other.
 A read issued before a core reset is still completed on the AXI4 port, and its beats are dropped.
 
-The glitch-free multiplexer needs no reset, and clk_sel is honoured in every reset state.
+The glitch-free multiplexer has no reset. Once it has settled after power-up (Clocks), clk_sel is honoured in every reset state.
 
 Lane interface
 --------------
