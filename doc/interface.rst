@@ -377,6 +377,7 @@ The outcome of a commit on the answers:
 Reads of CTX\_ registers return the committed context.
 While a write is in progress, AWREADY and WREADY stay low after its AW and W transfers until its B transfer.
 While the core is in reset or in the directory walk after a core reset, AWREADY, WREADY and ARREADY are low.
+The slave sees core_rst_n through a two-flop synchronizer on cfg_clk, so these readies are low from the second rising edge of cfg_clk_out after core_rst_n falls, or from the third when the fall comes within the setup and hold window of the first. A transfer can therefore still complete up to two cfg_clk periods after the fall (3.56 ns in func_hi, 5.33 ns in func_lo).
 
 Tile format
 -----------
@@ -464,7 +465,8 @@ While a reset is low, and from the rising edge at which it falls, no port of its
      - m_axi\_ (all)
      - Loses the reads in flight. A read is in flight until its last beat has reached the core, so a read whose beats were all taken just before the reset can be issued again. The core issues them again once the fab domain leaves reset, and their waiting requests are answered as usual. Beats taken before the reset, with or without an error, are dropped with the read. A read issued again is counted once in MISSES.
 
-A core reset cuts a context commit in progress without losing it: the AXI4-Lite slave holds the commit and sends it to the core again after the reset and the walk, and only then answers B.
+A core reset cuts a commit or CTX\_ read in progress without losing it. The AXI4-Lite slave holds the request and sends it to the core again after the reset and the walk, and only then answers B or R.
+A commit or CTX\_ read that the core is running when cfg_rst_n falls is finished by the core without an acknowledge. The channel's base, stride and frame then hold either their old values or those of the cut commit, and its valid bit is 0. The first commit or CTX\_ read after the cfg reset waits for that run to end (at most about 130 core cycles), and is then run in full, with its clear where needed, before its B or R.
 A request accepted in the first cycle after req_ready rises again is handled like any other.
 A read issued before a core reset is still completed on the AXI4 port, and its beats are dropped.
 

@@ -180,6 +180,8 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop synchronizer on its domain's free clock.
 That output is used only by the AND gates after the ready and valid port registers, so no port completes a transfer at or after assertion.
 A copy passed through two more flops on the same clock drives every synchronous reset and forces every clock gate of the domain on, so ordinary flops never see an asynchronous edge on their D inputs and gated registers see clock edges in reset.
+Transfers are taken from the port registers ahead of those AND gates, so the asynchronous output reaches no D input either.
+The cfg domain sees core_rst_n only through a plain two-flop synchronizer on cfg_clk, whose output gates AWREADY, WREADY and ARREADY and qualifies the core's ready and context acknowledge, so every cfg flop takes a core reset on the same edge.
 The minimum reset length of 64 ns covers the synchronizers, the holding flops, the reset handshake of the asynchronous FIFOs and the slowest clock of each mode.
 
 Floorplan

@@ -85,6 +85,13 @@ gated_by = ["clk_sel"]
 reason = "a branch may start only once the other branch's enable has fallen, and clk_sel is the mux select"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_cfg.u_core_rst_cfg_sync.sync_stage1"]
+modes = ["func_hi", "func_lo"]
+reason = "the cfg domain sees the core reset only through this plain two-flop synchronizer on cfg_clk, whose output gates AWREADY, WREADY and ARREADY and qualifies ctx_ack and core_ready, so every cfg flop takes the core reset on the same edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
 modes = ["func_hi", "func_lo"]

@@ -3,7 +3,7 @@ module bsm_cfg (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
   input  logic        cfg_rst_async_n,
-  input  logic        core_rst_n,            // raw pin, gates the ready outputs
+  input  logic        core_rst_n,            // raw pin
 
   // AXI4-LITE SLAVE
   input  logic        s_axil_awvalid,
@@ -64,16 +64,22 @@ module bsm_cfg (
   localparam logic [9:0] ADDR_MISSES      = 10'h110;
 
   // CORE RESET SEEN FROM CFG
-  // The core's own reset synchronizer and core_ready lag the pin by a few
-  // cycles. A cfg-side synchronizer of the pin drops the ready outputs from
-  // the edge at which core_rst_n falls.
+  // The pin is taken through a plain two-flop synchronizer, so every cfg flop
+  // and the ready outputs see the core reset on the same cfg_clk edge. An
+  // asynchronous fall could be taken by some handshake flops and missed by
+  // others.
   logic core_rst_cfg_n;
+  logic core_ready_cfg;
+  logic ctx_ack_cfg;
 
-  bsm_reset_sync u_core_rst_cfg_sync (
-    .clk       (cfg_clk),
-    .rst_n_in  (core_rst_n),
-    .rst_n_out (core_rst_cfg_n)
+  bsm_sync u_core_rst_cfg_sync (
+    .clk (cfg_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_cfg_n)
   );
+
+  assign core_ready_cfg = core_ready & core_rst_cfg_n;
+  assign ctx_ack_cfg    = ctx_ack & core_rst_cfg_n;
 
   // CONTEXT HANDSHAKE STATE
   logic       ctx_req_q;
@@ -95,6 +101,8 @@ module bsm_cfg (
   logic [31:0] w_data;
   logic        awready_q;
   logic        wready_q;
+  logic        awready;
+  logic        wready;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
   logic        commit_pending;
@@ -112,9 +120,15 @@ module bsm_cfg (
   logic write_is_read_only;
   logic commit_done;
 
-  assign aw_fire = s_axil_awvalid & s_axil_awready;
-  assign w_fire  = s_axil_wvalid & s_axil_wready;
-  assign b_fire  = s_axil_bvalid & s_axil_bready;
+  // Transfers are taken ahead of the cfg reset gate, so the asynchronous
+  // reset reaches no D input. A transfer that the host did not see in the
+  // two edges before the synchronous reset is cleared by that reset.
+  assign awready = awready_q & core_rst_cfg_n;
+  assign wready  = wready_q & core_rst_cfg_n;
+
+  assign aw_fire = s_axil_awvalid & awready;
+  assign w_fire  = s_axil_wvalid & wready;
+  assign b_fire  = bvalid_q & s_axil_bready;
 
   assign aw_held_next = (aw_held | aw_fire) & ~b_fire;
   assign w_held_next  = (w_held | w_fire) & ~b_fire;
@@ -136,8 +150,8 @@ module bsm_cfg (
     end else begin
       aw_held   <= aw_held_next;
       w_held    <= w_held_next;
-      awready_q <= ~aw_held_next & core_ready;
-      wready_q  <= ~w_held_next & core_ready;
+      awready_q <= ~aw_held_next & core_ready_cfg;
+      wready_q  <= ~w_held_next & core_ready_cfg;
     end
   end
 
@@ -209,6 +223,7 @@ module bsm_cfg (
   logic        ar_held;
   logic [9:0]  ar_addr;
   logic        arready_q;
+  logic        arready;
   logic        rvalid_q;
   logic [31:0] rdata_q;
   logic        read_ctx_pending;
@@ -220,8 +235,9 @@ module bsm_cfg (
   logic read_start;
   logic read_is_ctx;
 
-  assign ar_fire = s_axil_arvalid & s_axil_arready;
-  assign r_fire  = s_axil_rvalid & s_axil_rready;
+  assign arready = arready_q & core_rst_cfg_n;
+  assign ar_fire = s_axil_arvalid & arready;
+  assign r_fire  = rvalid_q & s_axil_rready;
 
   assign ar_held_next = (ar_held | ar_fire) & ~r_fire;
   assign read_start   = ar_held & ~read_ctx_pending & ~rvalid_q;
@@ -233,7 +249,7 @@ module bsm_cfg (
       arready_q <= 1'b0;
     end else begin
       ar_held   <= ar_held_next;
-      arready_q <= ~ar_held_next & core_ready;
+      arready_q <= ~ar_held_next & core_ready_cfg;
     end
   end
 
@@ -252,7 +268,7 @@ module bsm_cfg (
       ADDR_NEW_BASE_HI: local_rdata[7:0]   = new_base_hi;
       ADDR_NEW_STRIDE:  local_rdata[23:7]  = new_stride;
       ADDR_NEW_FRAME:   local_rdata[17:0]  = new_frame;
-      ADDR_STATUS:      local_rdata[1:0]   = {clk_sel_ack, core_ready};
+      ADDR_STATUS:      local_rdata[1:0]   = {clk_sel_ack, core_ready_cfg};
       ADDR_ZERO_TILES:  local_rdata        = cnt_zero_tiles;
       ADDR_FILL_ERRORS: local_rdata        = cnt_fill_errors;
       ADDR_MALFORMED:   local_rdata        = cnt_malformed;
@@ -310,9 +326,9 @@ module bsm_cfg (
   // so an acknowledge left over from a request cut by a cfg reset is never
   // taken for the next one. A core reset drops ctx_ack and the request stays
   // up, so the core runs it again once it is ready.
-  assign ctx_start      = ~ctx_req_q & ~ctx_ack & (commit_pending | read_ctx_pending);
+  assign ctx_start      = ~ctx_req_q & ~ctx_ack_cfg & (commit_pending | read_ctx_pending);
   assign ctx_pick_write = commit_pending & (~read_ctx_pending | ~last_was_write);
-  assign ctx_done       = ctx_req_q & ctx_ack;
+  assign ctx_done       = ctx_req_q & ctx_ack_cfg;
   assign commit_done    = ctx_done & ctx_write_q;
   assign read_ctx_done  = ctx_done & ~ctx_write_q;
 
@@ -364,9 +380,9 @@ module bsm_cfg (
   assign ctx_valid       = ctx_valid_q;
 
   // PORT OUTPUTS
-  assign s_axil_awready = awready_q & cfg_rst_async_n & core_rst_cfg_n;
-  assign s_axil_wready  = wready_q & cfg_rst_async_n & core_rst_cfg_n;
-  assign s_axil_arready = arready_q & cfg_rst_async_n & core_rst_cfg_n;
+  assign s_axil_awready = awready & cfg_rst_async_n;
+  assign s_axil_wready  = wready & cfg_rst_async_n;
+  assign s_axil_arready = arready & cfg_rst_async_n;
   assign s_axil_bvalid  = bvalid_q & cfg_rst_async_n;
   assign s_axil_bresp   = bresp_q;
   assign s_axil_rvalid  = rvalid_q & cfg_rst_async_n;

@@ -48,6 +48,7 @@ module bsm_context_port (
 
   state_t      state;
   logic        ack_q;
+  logic        request_cut;   // request line fell during the run
   logic        clear_q;
   logic [5:0]  channel_q;
   logic        accept;
@@ -73,12 +74,16 @@ module bsm_context_port (
   // up after its acknowledge is not run twice. It also waits while the address
   // builder starts its pair read, because the second word of that pair is
   // read in the next cycle without arbitration.
+  // A run whose request line fell before its end (a cfg reset) returns to
+  // IDLE without an acknowledge, because a request raised since then has not
+  // been accepted. That request is then taken and run in full.
   assign accept = (state == IDLE) & ctx_req & ~ack_q & core_ready & ~builder_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      ack_q <= 1'b0;
+      state       <= IDLE;
+      ack_q       <= 1'b0;
+      request_cut <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -104,16 +109,21 @@ module bsm_context_port (
         READ_FRAME:    state <= CAPTURE_FRAME;
         CAPTURE_FRAME: state <= ACKNOWLEDGE;
         ACKNOWLEDGE: begin
-          if (!ctx_req)
+          if (!ctx_req || request_cut)
             state <= IDLE;
         end
         default:       state <= IDLE;
       endcase
 
-      if (state == ACKNOWLEDGE && ctx_req)
+      if (state == ACKNOWLEDGE && ctx_req && !request_cut)
         ack_q <= 1'b1;
       else
         ack_q <= 1'b0;
+
+      if (state == IDLE)
+        request_cut <= 1'b0;
+      else if (!ctx_req)
+        request_cut <= 1'b1;
     end
   end
 

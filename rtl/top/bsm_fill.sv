@@ -204,8 +204,11 @@ module bsm_fill (
   );
 
   // AR PORT REGISTER
-  // The transfer is taken from the port outputs, which already include the
-  // asynchronous reset, so nothing is counted that the fabric did not see.
+  // Transfers are taken from the port registers, ahead of the reset gate, so
+  // the asynchronous reset reaches no D input. In the two edges before the
+  // synchronous reset, an AR that the fabric did not see is issued again with
+  // the other reads in flight, and an R beat that it did not see carries the
+  // read's own data.
   logic [39:7] araddr_q;
   logic [2:0]  arid_q;
   logic        ar_port_stale;
@@ -214,7 +217,7 @@ module bsm_fill (
   logic [7:0]  stale;
 
   assign core_view = ~core_rst_fab_n;
-  assign ar_fire   = m_axi_arvalid & m_axi_arready;
+  assign ar_fire   = arvalid_q & m_axi_arready;
 
   // A read is held back while an older read of its ID, issued before a core
   // reset, is still on the bus, so at most one read per ID is outstanding.
@@ -258,7 +261,7 @@ module bsm_fill (
   logic         r_stage_last;
   logic [255:0] r_stage_data;
 
-  assign r_fire = m_axi_rvalid & m_axi_rready;
+  assign r_fire = m_axi_rvalid & rready_q;
 
   always_ff @(posedge fab_gclk) begin
     if (!fab_rst_sync_n)

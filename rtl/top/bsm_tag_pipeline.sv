@@ -154,6 +154,7 @@ module bsm_tag_pipeline (
   logic [6:0]          miss_set;
   logic [1:0]          miss_epoch;
   logic [7:0]          miss_key_match;
+  logic                miss_found;      // key in the table, so no allocation
   logic [3:0]          miss_tag_valid;
 
   logic [7:0]          join_match;
@@ -322,9 +323,12 @@ module bsm_tag_pipeline (
     hit = |hit_ways;
   end
 
-  // A lookup in the same set as the miss being handled in this cycle saw the
-  // set before that miss allocates, so it is dropped and looked up again.
-  assign kill      = compare_valid & miss_valid & (miss_set == compare_set);
+  // A lookup in the same set as a miss that may allocate in this cycle saw
+  // the set before the allocation, so it is dropped and looked up again. A
+  // miss whose key is in the table only joins or retries and drops nothing,
+  // because a retry on a finished entry could otherwise drop the replay of
+  // the engine that holds the entry on every pass.
+  assign kill      = compare_valid & miss_valid & ~miss_found & (miss_set == compare_set);
   assign zero      = compare_error | ~valid_copy[compare_channel] | ~in_frame;
   assign answer    = compare_valid & ~kill & (zero | hit);
   assign resolve   = answer & compare_credit;
@@ -364,6 +368,7 @@ module bsm_tag_pipeline (
     miss_set       <= compare_set;
     miss_epoch     <= context_epoch;
     miss_key_match <= key_match;
+    miss_found     <= |key_match;
     miss_tag_valid <= way_valid;
   end
 
@@ -380,7 +385,7 @@ module bsm_tag_pipeline (
       if (join_match[entry])
         join_entry = 3'(entry);
     end
-    retry    = ~join_fill & (|miss_key_match);
+    retry    = ~join_fill & miss_found;
     own_busy = entry_valid[miss_engine];
   end
 
@@ -523,7 +528,7 @@ module bsm_tag_pipeline (
     end
 
     // The first compare after a fill ends gives the entry up, whatever its
-    // outcome, unless it was dropped for a miss in the same set.
+    // outcome, unless it was dropped.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hold_q   <= 1'b0;
