@@ -73,7 +73,9 @@
       "+test=resets_alone",
       "+test=resets_min",
       "+test=clock_switch",
-      "+test=scan"
+      "+test=scan",
+      "+test=ctx_cut",
+      "+test=fill_retry"
     ]
   },
   "spec": "doc/interface.rst",

@@ -127,7 +127,10 @@ module bsm_axi_memory
       read.ready_cycle = cycle + between(memory_latency_min, memory_latency_max);
     end
     read.error_beat = -1;
-    if (memory_error_once.exists(address)) begin
+    if (memory_error_beat_once.exists(address)) begin
+      read.error_beat = memory_error_beat_once[address];
+      memory_error_beat_once.delete(address);
+    end else if (memory_error_once.exists(address)) begin
       read.error_beat = below(4);
       memory_error_once.delete(address);
     end else if (below(1000) < memory_error_permille) begin
@@ -164,7 +167,7 @@ module bsm_axi_memory
     reads.delete(index);
   endfunction
 
-  // Reads ready for their next beat; the oldest of each ID comes first.
+  // Reads ready for their next beat, held addresses aside; the oldest of each ID comes first.
   function automatic int pick_read();
     int ready [$];
     int index_in_progress;
@@ -175,7 +178,7 @@ module bsm_axi_memory
       for (int other = 0; other < index; other++)
         if (reads[other].id == reads[index].id)
           older_same_id = 1;
-      if (!older_same_id && reads[index].ready_cycle <= cycle) begin
+      if (!older_same_id && reads[index].ready_cycle <= cycle && !memory_hold.exists(reads[index].address)) begin
         ready.push_back(index);
         if (reads[index].beat > 0)
           index_in_progress = index;
@@ -243,9 +246,13 @@ module bsm_axi_memory
       // R transfer
       if (rvalid && rready) begin
         if (current >= 0) begin
+          if (reads[current].beat == 0)
+            first_beat_time[{reads[current].id, reads[current].address}] = $realtime;
           reads[current].beat++;
-          if (rlast)
+          if (rlast) begin
+            last_beat_time[{reads[current].id, reads[current].address}] = $realtime;
             finish_read(current);
+          end
         end
         current = -1;
         next_rvalid = 0;

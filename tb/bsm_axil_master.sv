@@ -32,6 +32,9 @@ module bsm_axil_master
   longint  response_cycle = 0;  // cycle of its B
   realtime response_time = 0;
   int      ready_percent = 100; // BREADY and RREADY
+  int      write_order = -1;    // 0 AW first, 1 W first, 2 both together, -1 drawn for each write
+  bit      writes_held = 0;     // queued writes wait while set
+  bit      reads_held = 0;      // queued reads wait while set
 
   initial begin
     awvalid = 0;
@@ -71,7 +74,7 @@ module bsm_axil_master
   initial
     forever begin
       @(posedge clk);
-      if (write_queue.size() > 0) begin
+      if (write_queue.size() > 0 && !writes_held) begin
         logic [1:0] response;
         bit completed;
         write(write_queue[0].address, write_queue[0].data, write_queue[0].strobe, response, completed);
@@ -85,7 +88,7 @@ module bsm_axil_master
   initial
     forever begin
       @(posedge clk);
-      if (read_queue.size() > 0) begin
+      if (read_queue.size() > 0 && !reads_held) begin
         logic [31:0] data;
         logic [1:0] response;
         bit completed;
@@ -107,7 +110,7 @@ module bsm_axil_master
     bit aw_done;
     bit w_done;
     bit held_in_reset;
-    order = below(3);
+    order = (write_order < 0) ? below(3) : write_order;
     aw_done = 0;
     w_done = 0;
     completed = 0;

@@ -24,6 +24,7 @@ module bsm_port_monitor
   input  logic         bvalid,
   input  logic         bready,
   input  logic [1:0]   bresp,
+  input  logic         arvalid,
   input  logic         arready,
   input  logic         rvalid,
   input  logic         rready,
@@ -34,7 +35,8 @@ module bsm_port_monitor
 );
 
   localparam int CLEAR_CYCLES = 128;
-  localparam int CORE_NOTICE_CYCLES = 4;   // cfg cycles for the slave to see a core reset
+  localparam int CORE_NOTICE_EDGES = 4;    // readies are sampled low from this cfg edge after core_rst_n falls
+  localparam int READ_LIMIT = 2000;        // cfg cycles from an AR transfer to its R
 
   realtime core_fall = -1.0;
   realtime cfg_fall = -1.0;
@@ -44,7 +46,12 @@ module bsm_port_monitor
   int      reported_cfg = 0;
   int      reported_fab = 0;
 
-  always @(negedge core_rst_n) core_fall = $realtime;
+  int      cfg_edges_in_core_reset = 0;
+
+  always @(negedge core_rst_n) begin
+    core_fall = $realtime;
+    cfg_edges_in_core_reset = 0;
+  end
   always @(negedge cfg_rst_n) cfg_fall = $realtime;
   always @(negedge fab_rst_n) fab_fall = $realtime;
 
@@ -107,6 +114,8 @@ module bsm_port_monitor
   // CFG DOMAIN
   bit          write_address_taken = 0;
   bit          write_data_taken = 0;
+  bit          read_address_taken = 0;
+  int          read_wait_cycles = 0;
   logic        last_bvalid = 0;
   logic        last_bready = 0;
   logic [1:0]  last_bresp = '0;
@@ -115,13 +124,9 @@ module bsm_port_monitor
   logic [31:0] last_rdata = '0;
   logic [1:0]  last_rresp = '0;
 
-  realtime last_cfg_rise = 0;
-  realtime cfg_period = 2.0;
-
   always @(posedge cfg_clk_out) begin
-    if (last_cfg_rise > 0)
-      cfg_period = $realtime - last_cfg_rise;
-    last_cfg_rise = $realtime;
+    if (!core_rst_n)
+      cfg_edges_in_core_reset++;
     if (checks_on && !scan_mode) begin
       if (held(cfg_rst_n, cfg_fall)) begin
         if ((awready || wready || bvalid || arready || rvalid) && reported_cfg < 10) begin
@@ -130,7 +135,7 @@ module bsm_port_monitor
           reported_cfg++;
         end
       end else begin
-        if (((held(core_rst_n, core_fall) && $realtime > core_fall + CORE_NOTICE_CYCLES * cfg_period) ||
+        if (((held(core_rst_n, core_fall) && cfg_edges_in_core_reset >= CORE_NOTICE_EDGES) ||
              (core_rst_n && core_cycles_since_release <= CLEAR_CYCLES)) && (awready || wready || arready))
           error($sformatf("AWREADY %0d WREADY %0d ARREADY %0d while the core is in reset or clearing (%0d cycles after release)",
                           awready, wready, arready, core_cycles_since_release));
@@ -138,6 +143,11 @@ module bsm_port_monitor
           error("AWREADY high again before the B transfer of the write in progress");
         if (write_data_taken && wready)
           error("WREADY high again before the B transfer of the write in progress");
+        if (bvalid && !(write_address_taken && write_data_taken))
+          error($sformatf("BVALID with BRESP %0d and no write outstanding (AW taken %0d, W taken %0d)",
+                          bresp, write_address_taken, write_data_taken));
+        if (read_address_taken && read_wait_cycles == READ_LIMIT)
+          error($sformatf("no R transfer %0d cfg cycles after an AR transfer", READ_LIMIT));
         if (last_bvalid && !last_bready && cfg_rst_n && $realtime > cfg_fall && (!bvalid || bresp != last_bresp))
           error("BVALID withdrawn or BRESP changed before BREADY");
         if (last_rvalid && !last_rready && cfg_rst_n && $realtime > cfg_fall &&
@@ -154,6 +164,15 @@ module bsm_port_monitor
       write_address_taken = 1;
     if (wvalid && wready)
       write_data_taken = 1;
+
+    if (!cfg_rst_n || (rvalid && rready))
+      read_address_taken = 0;
+    if (read_address_taken)
+      read_wait_cycles++;
+    if (arvalid && arready && cfg_rst_n) begin
+      read_address_taken = 1;
+      read_wait_cycles = 0;
+    end
     last_bvalid = bvalid;
     last_bready = bready;
     last_bresp = bresp;

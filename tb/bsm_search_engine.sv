@@ -48,6 +48,7 @@ module bsm_search_engine
       request.first_row_cycle = 0;
       request.rows_seen = 0;
       pending[engine].push_back(request);
+      last_accepted[engine] = $realtime;
       if (to_send[engine].size() > 0)
         void'(to_send[engine].pop_front());
     end

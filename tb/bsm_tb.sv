@@ -284,6 +284,7 @@ module bsm_tb;
     .bvalid       (s_axil_bvalid),
     .bready       (s_axil_bready),
     .bresp        (s_axil_bresp),
+    .arvalid      (s_axil_arvalid),
     .arready      (s_axil_arready),
     .rvalid       (s_axil_rvalid),
     .rready       (s_axil_rready),
@@ -361,6 +362,37 @@ module bsm_tb;
       model::cfg_reset_end($realtime);
       cfg_reset_open = 0;
     end
+
+  // CFG PORT EVENTS
+  // Edges are those of cfg_clk_out. A write's request edge is the later of its AW and W transfers.
+  realtime     commit_request_time = -1.0;   // request edge of the last CTX_COMMIT write
+  realtime     commit_bvalid_time = -1.0;    // first edge after it with BVALID high
+  event        commit_requested;
+  bit          write_address_seen = 0;
+  bit          write_data_seen = 0;
+  logic [11:0] write_address_value = '0;
+
+  always @(posedge cfg_clk_out) begin
+    bit requested;
+    requested = write_address_seen && write_data_seen;
+    if (s_axil_awvalid && s_axil_awready) begin
+      write_address_seen = 1;
+      write_address_value = s_axil_awaddr;
+    end
+    if (s_axil_wvalid && s_axil_wready)
+      write_data_seen = 1;
+    if (!requested && write_address_seen && write_data_seen && write_address_value[11:2] == CTX_COMMIT[11:2]) begin
+      commit_request_time = $realtime;
+      commit_bvalid_time = -1.0;
+      -> commit_requested;
+    end
+    if (requested && s_axil_bvalid && commit_bvalid_time < commit_request_time)
+      commit_bvalid_time = $realtime;
+    if (!cfg_rst_n || (s_axil_bvalid && s_axil_bready)) begin
+      write_address_seen = 0;
+      write_data_seen = 0;
+    end
+  end
 
   // BASIC STEPS
   task automatic core_cycles(int count);
@@ -504,6 +536,27 @@ module bsm_tb;
   endfunction
 
   // REGISTER ACCESS
+  // With access_limit above 0, an access that the master has not finished within that many cfg
+  // cycles is reported and given up. The master stays in it until a cfg reset.
+  int access_limit = 0;
+  bit access_timed_out = 0;
+
+  task automatic access_wait(bit write, int ticket, logic [11:0] address, output bit done);
+    int waited;
+    waited = 0;
+    done = 1;
+    while ((write ? u_axil.writes_done : u_axil.reads_done) < ticket) begin
+      @(posedge cfg_clk_out);
+      waited++;
+      if (access_limit > 0 && waited >= access_limit) begin
+        error($sformatf("%s of %h not finished after %0d cfg cycles", write ? "write" : "read", address, waited));
+        access_timed_out = 1;
+        done = 0;
+        return;
+      end
+    end
+  endtask
+
   // Low address bits and byte strobes are sometimes varied, since the slave ignores both.
   task automatic register_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected,
                                 output bit completed);
@@ -511,12 +564,16 @@ module bsm_tb;
     logic [11:0] sent_address;
     logic [3:0] strobe;
     int ticket;
+    bit done;
     sent_address = address | (chance(20) ? 12'(below(4)) : 12'd0);
     strobe = chance(20) ? 4'(below(15)) : 4'hF;
     u_axil.write_queue.push_back('{sent_address, data, strobe});
     ticket = ++u_axil.writes_queued;
-    while (u_axil.writes_done < ticket)
-      @(posedge cfg_clk_out);
+    access_wait(1, ticket, address, done);
+    if (!done) begin
+      completed = 0;
+      return;
+    end
     response = u_axil.write_responses[ticket];
     completed = u_axil.write_completions[ticket];
     if (completed && response != expected)
@@ -526,10 +583,15 @@ module bsm_tb;
   task automatic register_read(input logic [11:0] address, output logic [31:0] data, output bit completed);
     logic [1:0] response;
     int ticket;
+    bit done;
     u_axil.read_queue.push_back('{address | (chance(20) ? 12'(below(4)) : 12'd0), 32'd0, 4'd0});
     ticket = ++u_axil.reads_queued;
-    while (u_axil.reads_done < ticket)
-      @(posedge cfg_clk_out);
+    access_wait(0, ticket, address, done);
+    if (!done) begin
+      data = '0;
+      completed = 0;
+      return;
+    end
     data = u_axil.read_values[ticket];
     response = u_axil.read_responses[ticket];
     completed = u_axil.read_completions[ticket];
@@ -559,6 +621,8 @@ module bsm_tb;
   endtask
 
   // CONTEXTS
+  bit hold_commit_write = 0;   // the CTX_COMMIT write stays in the master's queue until the test lets it go
+
   // Each channel and generation has its own 64 MB region, so no two contexts share a tile address.
   function automatic context_t make_context(int channel, int generation, int width, int height, int epoch);
     context_t ctx;
@@ -604,6 +668,7 @@ module bsm_tb;
                  $realtime, channel, ctx.base, ctx.stride, ctx.width, ctx.height, ctx.epoch, ctx.valid);
       model::commit_begin(channel, ctx, $realtime);
       clears = model::commit_clearing(channel);
+      u_axil.writes_held = hold_commit_write;
       register_write(CTX_COMMIT, {ctx.valid, 25'd0, 6'(channel)}, OKAY, completed);
       if (completed) begin
         if (verbose)
@@ -2175,6 +2240,601 @@ module bsm_tb;
     check_counters();
   endtask
 
+  // CUT CONTEXT REQUESTS
+  bit channel_valid [CHANNELS];
+
+  function automatic realtime cfg_period();
+    return 2.0 * hi_period;
+  endfunction
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  task automatic make_valid(int channel);
+    if (!channel_valid[channel]) begin
+      contexts[channel] = make_context(channel, ++generation[channel], 128, 128, contexts[channel].epoch);
+      commit_checked(channel, contexts[channel]);
+      channel_valid[channel] = 1;
+    end
+  endtask
+
+  // An access given up after access_limit leaves the master inside it, and a cfg reset frees it.
+  task automatic free_master();
+    if (access_timed_out) begin
+      pulse_resets(0, 1, 0, RESET_MIN);
+      access_timed_out = 0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        channel_valid[channel] = 0;
+      core_cycles(10);
+    end
+  endtask
+
+  task automatic send_keys(int channel, const ref key_t keys [$]);
+    foreach (keys[index])
+      send(index % ENGINES, make_key(channel, keys[index].tile_x, keys[index].tile_y));
+  endtask
+
+  // A commit of channel cut clears its tiles, a cfg reset falls 0 to 40 ns after its request edge, and
+  // at the release software commits channel next at once (next may be cut) or reads next's CTX_ registers.
+  task automatic cut_commit_attempt(int attempt, int cut, int next, bit read_form, realtime offset);
+    key_t     keys [$];
+    context_t cut_context;
+    context_t next_context;
+    logic [31:0] data;
+    bit completed;
+    int other;
+    make_valid(cut);
+    make_valid(next);
+    for (int index = 0; index < 6; index++)
+      keys.push_back(random_key(next));
+    send_keys(next, keys);
+    drain();
+
+    // Read-back words left from another channel
+    other = (next + 1) % 6;
+    if (other == cut)
+      other = (other + 1) % 6;
+    read_checked(12'(16 * other), data);
+
+    cut_context = next_generation(cut);
+    next_context = make_context(next, ++generation[next], 128, 128, contexts[next].epoch + 2'(attempt % 2));
+    fork
+      begin
+        commit(cut, cut_context, completed);
+        if (completed)
+          contexts[cut] = cut_context;
+      end
+      begin
+        @(commit_requested);
+        #(offset);
+        cfg_rst_n = 0;
+        #(RESET_MIN);
+        cfg_rst_n = 1;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          channel_valid[channel] = 0;
+
+        // The model closes the reset on this same edge
+        #0.01;
+        if (read_form) begin
+          check_context_readback(next);
+        end else begin
+          commit(next, next_context, completed);
+          if (!completed)
+            error($sformatf("commit of channel %0d after a cfg reset gave no B response", next));
+          contexts[next] = next_context;
+          channel_valid[next] = 1;
+        end
+      end
+    join
+    free_master();
+
+    // Later requests and reads see the new context
+    check_context_readback(next);
+    send_keys(next, keys);
+    for (int engine = 0; engine < ENGINES; engine++)
+      send(engine, random_key(next));
+    drain();
+  endtask
+
+  // A core reset that falls "lead" ns ahead of the edge that ends cycle "cycles" after a commit's
+  // request edge; a negative "lead" falls after that edge.
+  task automatic core_reset_at_commit(context_t ctx, int cycles, realtime lead, const ref key_t keys [$]);
+    bit completed;
+    fork
+      begin
+        commit(6, ctx, completed);
+        if (!completed)
+          error("commit of channel 6 cut by a core reset gave no B response");
+      end
+      begin
+        @(commit_requested);
+        wait_until(commit_request_time + cycles * cfg_period() - lead);
+        core_rst_n = 0;
+        #(RESET_MIN);
+        core_rst_n = 1;
+      end
+    join
+    free_master();
+    contexts[6] = ctx;
+    wait_core_ready();
+    check_context_readback(6);
+    send_keys(6, keys);
+    drain();
+    core_cycles(150);
+  endtask
+
+  // A read or write whose AR, or AW and W, transfer two cfg cycles after the edge the test picks, with a
+  // core reset falling "offset" ns from that transfer edge.
+  task automatic core_reset_at_transfer(int kind, realtime offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    value = 32'(below(1 << 18));
+    u_axil.write_order = 2;
+    fork
+      begin
+        case (kind)
+          0: begin
+            u_axil.reads_held = 1;
+            read_checked(12'(16 * 6 + 12), data);
+            if ((data & 32'h8003_FFFF) != (frame_word(contexts[6]) & 32'h8003_FFFF))
+              error($sformatf("CTX_FRAME(6) read across a core reset gives %h, expected %h", data, frame_word(contexts[6])));
+          end
+          1: begin
+            u_axil.reads_held = 1;
+            read_checked(STATUS, data);
+          end
+          default: begin
+            u_axil.writes_held = 1;
+            write_checked(NEW_FRAME, value);
+          end
+        endcase
+      end
+      begin
+        realtime picked;
+        int waited;
+        waited = 0;
+        while (u_axil.read_queue.size() == 0 && u_axil.write_queue.size() == 0 && waited < 100) begin
+          @(posedge cfg_clk_out);
+          waited++;
+        end
+        @(posedge cfg_clk_out);
+        picked = $realtime;
+        wait_until(picked + 0.2);
+        u_axil.reads_held = 0;
+        u_axil.writes_held = 0;
+        wait_until(picked + 2.0 * cfg_period() + offset);
+        core_rst_n = 0;
+        #(RESET_MIN);
+        core_rst_n = 1;
+      end
+    join
+    u_axil.write_order = -1;
+    free_master();
+    wait_core_ready();
+    if (kind == 2)
+      expect_register(NEW_FRAME, value, 32'h0003_FFFF, "NEW_FRAME written across a core reset");
+  endtask
+
+  task automatic run_ctx_cut();
+    context_t ctx;
+    key_t keys [$];
+    realtime ack_offsets [5];
+    realtime transfer_offsets [6];
+    ack_offsets = '{0.005, 0.02, 0.1, 0.9, -0.01};
+    transfer_offsets = '{-0.3, -0.02, -0.005, 0.005, 0.02, 0.3};
+    power_on();
+    access_limit = 1500;
+    memory_latency_min = 10;
+    memory_latency_max = 30;
+    for (int channel = 0; channel < 7; channel++) begin
+      contexts[channel] = make_context(channel, 0, 128, 128, 0);
+      commit_checked(channel, contexts[channel]);
+      channel_valid[channel] = 1;
+    end
+
+    // cfg reset cutting a clearing commit, then a commit or CTX_ reads at once
+    u_axil.write_order = 2;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      int cut;
+      int next;
+      int errors_before;
+      realtime offset;
+      string what;
+      cut = attempt % 4;
+      next = (attempt % 3 == 0) ? cut : (cut + 1 + below(5)) % 6;
+      errors_before = error_count;
+      offset = 40.0 * ((7 * attempt) % 24) / 23.0;
+      what = (attempt % 3 == 2) ? "CTX_ reads of" : "a commit of";
+      cut_commit_attempt(attempt, cut, next, attempt % 3 == 2, offset);
+      $display("cut commit %0d: channel %0d cut %0.2f ns after its request, then %s channel %0d: %0d errors", attempt, cut,
+               offset, what, next, error_count - errors_before);
+    end
+    u_axil.write_order = -1;
+
+    // Core reset in the cfg cycles around a commit's acknowledge. The same commit is run once before
+    // without a reset, and its request edge to the first edge with BVALID high gives the cycle.
+    make_valid(6);
+    for (int index = 0; index < ENGINES; index++)
+      keys.push_back(random_key(6));
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      bit clearing;
+      int cycles;
+      int measured;
+      int errors_before;
+      string what;
+      clearing = attempt % 2;
+      ctx = contexts[6];
+
+      // The clear's walk takes longer for each tile that it invalidates, so both runs start with the same tiles
+      for (int run = 0; run < 2; run++) begin
+        send_keys(6, keys);
+        drain();
+        if (clearing) begin
+          ctx.valid = 0;
+          commit_checked(6, ctx);
+          ctx.valid = 1;
+          ctx.base = make_context(6, ++generation[6], 128, 128, ctx.epoch).base;
+        end
+        if (run == 0) begin
+          commit_checked(6, ctx);
+          contexts[6] = ctx;
+          measured = int'((commit_bvalid_time - commit_request_time) / cfg_period());
+          cycles = measured - 2 + (attempt / 2) % 3;
+        end
+      end
+      errors_before = error_count;
+      core_reset_at_commit(ctx, cycles, ack_offsets[(attempt / 4) % 5], keys);
+      what = clearing ? "with" : "without";
+      $display("core reset %0.3f ns before the end of cfg cycle %0d of a commit %s a clear (BVALID at %0d without): B after %0.1f ns, %0d errors",
+               ack_offsets[(attempt / 4) % 5], cycles, what, measured, u_axil.response_time - commit_request_time,
+               error_count - errors_before);
+    end
+
+    // Core reset around an AR, or AW and W, transfer
+    for (int attempt = 0; attempt < 18; attempt++) begin
+      int errors_before;
+      string what;
+      errors_before = error_count;
+      core_reset_at_transfer(attempt % 3, transfer_offsets[attempt / 3]);
+      what = (attempt % 3 == 0) ? "CTX_FRAME read" : (attempt % 3 == 1) ? "STATUS read" : "NEW_FRAME write";
+      $display("core reset %0.3f ns from the transfer edge of a %s: %0d errors", transfer_offsets[attempt / 3], what,
+               error_count - errors_before);
+    end
+    send_keys(6, keys);
+    drain();
+    check_counters();
+  endtask
+
+  // RETRIED MISSES
+  int retry_tries = 0;
+  int retry_hangs = 0;
+
+  task automatic wait_fetch(logic [39:0] address, int count);
+    int waited;
+    waited = 0;
+    while ((fetch_count.exists(address) ? fetch_count[address] : 0) < count && waited < 1000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited == 1000)
+      error($sformatf("no AR for address %h within 1000 core cycles", address));
+  endtask
+
+  function automatic int fetches_of(logic [39:0] address);
+    return fetch_count.exists(address) ? fetch_count[address] : 0;
+  endfunction
+
+  // RLAST time of the read of an ID and address that ends after "since", taken before a later read replaces it
+  task automatic capture_last_beat(int id, logic [39:0] address, realtime since, output realtime at);
+    int waited;
+    waited = 0;
+    at = -1.0;
+    while (!(last_beat_time.exists({3'(id), address}) && last_beat_time[{3'(id), address}] >= since) && waited < 300) begin
+      @(posedge core_clk_out);
+      waited++;
+    end
+    if (waited < 300)
+      at = last_beat_time[{3'(id), address}];
+  endtask
+
+  // Both engines' answers must come; ports left stopped are reported and freed by a core reset.
+  task automatic wait_pair(int first, int second, string what, output bit answered);
+    int waited;
+    waited = 0;
+    answered = 1;
+    retry_tries++;
+    while ((outstanding(first) > 0 || outstanding(second) > 0) && waited < 1000) begin
+      @(posedge core_clk_out);
+      waited++;
+    end
+    if (outstanding(first) > 0 || outstanding(second) > 0) begin
+      retry_hangs++;
+      answered = 0;
+      error($sformatf("%s: engines %0d and %0d still wait for %0d and %0d answers after %0d core cycles",
+                      what, first, second, outstanding(first), outstanding(second), waited));
+      memory_hold.delete();
+      pulse_resets(1, 0, 0, 100.0);
+      wait_core_ready();
+    end
+  endtask
+
+  function automatic string kinds_text(int kinds);
+    string text;
+    text = "";
+    for (int kind = 0; kind <= int'(ANSWER_FILL_ERROR); kind++)
+      if (kinds[kind])
+        text = {text, (text == "") ? "" : " or ", port_check::kind_text(answer_kind_t'(kind))};
+    return text;
+  endfunction
+
+  // The answer must be the tile under the channel's newest context.
+  function automatic void expect_present_tile(int engine, int answers_before, int channel, string what);
+    if (answered_count[engine] != answers_before + 1)
+      return;
+    if (answered_kinds[engine] != (1 << int'(ANSWER_DATA)) || answered_newest[engine] != model::history[channel].size() - 1)
+      error($sformatf("%s: engine %0d answered with %s of context version %0d, expected the tile of version %0d",
+                      what, engine, kinds_text(answered_kinds[engine]), answered_newest[engine],
+                      model::history[channel].size() - 1));
+  endfunction
+
+  // Engine first's fill of a tile is held, then given in four consecutive beats, the last with SLVERR.
+  // Engine second asks for the tile in the delay-th core cycle after the first beat.
+  task automatic failed_fill_round(int delay, ref real earliest, ref real latest);
+    int first;
+    int second;
+    int first_answers;
+    int second_answers;
+    int waited;
+    key_t key;
+    logic [39:0] address;
+    realtime released;
+    realtime last_beat;
+    bit answered;
+    first = below(ENGINES);
+    second = (first + between(1, ENGINES - 1)) % ENGINES;
+    key = absent_key(0, 4);
+    address = key_address(key);
+    memory_hold[address] = 1;
+    memory_error_beat_once[address] = 3;
+    send(first, key);
+    wait_fetch(address, 1);
+    core_cycles(between(4, 12));
+    #(0.1 * below(9));
+    released = $realtime;
+    memory_hold.delete(address);
+    first_answers = answered_count[first];
+    second_answers = answered_count[second];
+    fork
+      capture_last_beat(first, address, released, last_beat);
+      begin
+        waited = 0;
+        while (!(first_beat_time.exists({3'(first), address}) && first_beat_time[{3'(first), address}] >= released) &&
+               waited < 100) begin
+          @(posedge core_clk_out);
+          waited++;
+        end
+        repeat (delay - 3)
+          @(posedge core_clk_out);
+        #0.2;
+        send(second, key);
+      end
+    join
+    wait_pair(first, second, "failed fill", answered);
+    if (verbose)
+      $display("%0.3f ns: failed fill of %s for engine %0d, released at %0.3f, last beat at %0.3f, engine %0d accepted at %0.3f",
+               $realtime, key_text(key), first, released, last_beat, second, last_accepted[second]);
+    if (last_beat >= 0 && last_accepted[second] - last_beat < earliest)
+      earliest = last_accepted[second] - last_beat;
+    if (last_beat >= 0 && last_accepted[second] - last_beat > latest)
+      latest = last_accepted[second] - last_beat;
+
+    if (!answered)
+      return;
+    if (answered_count[first] == first_answers + 1 && answered_kinds[first] != (1 << int'(ANSWER_FILL_ERROR)))
+      error($sformatf("engine %0d waited for the failed fill of %s and was answered with %s, expected a zero tile",
+                      first, key_text(key), kinds_text(answered_kinds[first])));
+    if (answered_count[second] == second_answers + 1 && answered_kinds[second] == (1 << int'(ANSWER_DATA)) &&
+        fetches_of(address) < 2)
+      error($sformatf("engine %0d was answered with %s after its failed fill without a second fill", second, key_text(key)));
+  endtask
+
+  // Engine first's fill of a tile is held across commits that bring the epoch back, or valid 0 then 1, or
+  // a cfg reset and a commit. Engine second then asks for the tile, and the beats come.
+  task automatic stale_fill_round(int variant, bit failing, bit moved);
+    int first;
+    int second;
+    int first_answers;
+    int second_answers;
+    int present_fetches;
+    key_t key;
+    logic [39:0] address;
+    context_t next;
+    context_t back;
+    bit answered;
+    first = below(ENGINES);
+    second = (first + between(1, ENGINES - 1)) % ENGINES;
+    key = absent_key(4, 1);
+    address = key_address(key);
+    memory_hold[address] = 1;
+    if (failing)
+      memory_error_beat_once[address] = below(4);
+    first_answers = answered_count[first];
+    send(first, key);
+    wait_fetch(address, fetches_of(address) + 1);
+
+    back = contexts[4];
+    if (moved)
+      back.base = make_context(4, ++generation[4], 128, 128, back.epoch).base;
+    next = contexts[4];
+    case (variant)
+      0: begin
+        next.epoch = next.epoch + 1;
+        if (moved)
+          next.base = make_context(4, ++generation[4], 128, 128, next.epoch).base;
+        commit_checked(4, next);
+      end
+      1: begin
+        next.valid = 0;
+        commit_checked(4, next);
+      end
+      default: begin
+        pulse_resets(0, 1, 0, RESET_MIN);
+        for (int channel = 0; channel < CHANNELS; channel++)
+          channel_valid[channel] = 0;
+        core_cycles(4);
+      end
+    endcase
+    commit_checked(4, back);
+    contexts[4] = back;
+    channel_valid[4] = 1;
+
+    present_fetches = fetches_of(key_address(key));
+    second_answers = answered_count[second];
+    send(second, key);
+    core_cycles(between(10, 40));
+    memory_hold.delete(address);
+    wait_pair(first, second, "stale fill", answered);
+    if (!answered)
+      return;
+    expect_present_tile(first, first_answers, 4, "stale fill");
+    expect_present_tile(second, second_answers, 4, "stale fill");
+    if (fetches_of(key_address(key)) <= present_fetches)
+      error($sformatf("%s was not fetched again after its stale fill", key_text(key)));
+  endtask
+
+  // One epoch change of channel 5 while engine first's fill is held. Engine second's request is accepted
+  // accept_cycles core cycles after the commit's request edge, and the fill's last beat comes about
+  // beat_cycles core cycles after that edge.
+  task automatic epoch_change_pair(int accept_cycles, int beat_cycles, ref int edge_misses,
+                                   ref real accept_low, ref real accept_high, ref real beat_low, ref real beat_high);
+    int first;
+    int second;
+    key_t key;
+    logic [39:0] address;
+    context_t next;
+    realtime request;
+    realtime last_beat;
+    real measured;
+    bit answered;
+    first = below(ENGINES);
+    second = (first + between(1, ENGINES - 1)) % ENGINES;
+    key = absent_key(5, 1);
+    address = key_address(key);
+    memory_hold[address] = 1;
+    if (chance(50))
+      memory_error_beat_once[address] = below(4);
+    send(first, key);
+    wait_fetch(address, fetches_of(address) + 1);
+
+    next = contexts[5];
+    next.epoch = next.epoch + 1;
+    if (chance(50))
+      next.base = make_context(5, ++generation[5], 128, 128, next.epoch).base;
+    hold_commit_write = 1;
+    fork
+      commit_checked(5, next);
+      begin
+        realtime picked;
+        int waited;
+        waited = 0;
+        while (!(u_axil.writes_held && u_axil.write_queue.size() > 0) && waited < 2000) begin
+          @(posedge core_clk_out);
+          waited++;
+        end
+        @(posedge cfg_clk_out);
+        picked = $realtime + 2.0 * cfg_period();
+        request = picked + 2.0 * cfg_period();
+        fork
+          begin
+            wait_until(picked + 0.2);
+            u_axil.writes_held = 0;
+          end
+          begin
+            wait_until(request + beat_cycles * hi_period - 4.5);
+            memory_hold.delete(address);
+            capture_last_beat(first, address, $realtime, last_beat);
+          end
+          begin
+            wait_until(request + (accept_cycles - 2) * hi_period + 0.2);
+            send(second, key);
+          end
+        join
+      end
+    join
+    hold_commit_write = 0;
+    contexts[5] = next;
+    wait_pair(first, second, $sformatf("stale fill, request %0d and last beat about %0d core cycles after the commit",
+                                       accept_cycles, beat_cycles), answered);
+
+    if (commit_request_time < request - 0.01 || commit_request_time > request + 0.01)
+      edge_misses++;
+    measured = (last_accepted[second] - commit_request_time) / hi_period;
+    if (measured < accept_low)
+      accept_low = measured;
+    if (measured > accept_high)
+      accept_high = measured;
+    if (last_beat >= 0) begin
+      measured = (last_beat - commit_request_time) / hi_period;
+      if (measured < beat_low)
+        beat_low = measured;
+      if (measured > beat_high)
+        beat_high = measured;
+    end
+  endtask
+
+  task automatic run_fill_retry();
+    real earliest;
+    real latest;
+    real accept_low;
+    real accept_high;
+    real beat_low;
+    real beat_high;
+    int edge_misses;
+    power_on();
+    access_limit = 1500;
+    memory_latency_min = 6;
+    memory_latency_max = 6;
+    memory_interleave = 0;
+    for (int channel = 0; channel < 6; channel++) begin
+      contexts[channel] = make_context(channel, 0, 128, 128, 0);
+      commit_checked(channel, contexts[channel]);
+      channel_valid[channel] = 1;
+    end
+
+    // Failed fill, second request 5 to 11 core cycles after the first beat
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    for (int round = 0; round < 21; round++)
+      failed_fill_round(5 + round % 7, earliest, latest);
+    $display("failed fill: second requests accepted %0.2f to %0.2f ns after the last beat", earliest, latest);
+
+    // Stale fill whose epoch and valid bit come back
+    for (int round = 0; round < 12; round++)
+      stale_fill_round(round % 3, (round / 3) % 2, round >= 6);
+
+    // One epoch change, request 3 to 6 and last beat 0 to 24 core cycles after the commit's request edge
+    make_valid(5);
+    u_axil.write_order = 2;
+    edge_misses = 0;
+    accept_low = 1.0e9;
+    accept_high = -1.0e9;
+    beat_low = 1.0e9;
+    beat_high = -1.0e9;
+    for (int pair = 0; pair < 52; pair++)
+      epoch_change_pair(3 + pair % 4, 2 * (pair / 4), edge_misses, accept_low, accept_high, beat_low, beat_high);
+    u_axil.write_order = -1;
+    $display("epoch change: requests %0.1f to %0.1f and last beats %0.1f to %0.1f core cycles after the request edge, %0d edges off",
+             accept_low, accept_high, beat_low, beat_high, edge_misses);
+    if (edge_misses > 0)
+      error($sformatf("%0d commits did not reach the slave at the planned edge", edge_misses));
+
+    $display("fill_retry: %0d of %0d rounds left ports stopped", retry_hangs, retry_tries);
+    drain();
+    check_counters();
+  endtask
+
   // RUN SELECTION
   task automatic finish_run(string test);
     $display("test %s: %0d errors, %0d answers checked, %0.1f ns", test, error_count, answers_checked, $realtime);
@@ -2191,6 +2851,7 @@ module bsm_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("print_errors=%d", error_print_limit));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     bench_state = mix64(64'(seed));
@@ -2207,6 +2868,8 @@ module bsm_tb;
       "resets_min":    run_resets_min();
       "clock_switch":  run_clock_switch();
       "scan":          run_scan();
+      "ctx_cut":       run_ctx_cut();
+      "fill_retry":    run_fill_retry();
       default:         error($sformatf("unknown test %s", test));
     endcase
     finish_run(test);
@@ -2215,7 +2878,10 @@ module bsm_tb;
   // Watchdog of simulated time
   initial begin
     int limit_us;
-    limit_us = 400;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit_us = (name == "ctx_cut" || name == "fill_retry") ? 150 : 400;
     void'($value$plusargs("limit_us=%d", limit_us));
     #(limit_us * 1000.0);
     error($sformatf("watchdog: test %s did not end within %0d us", test, limit_us));

@@ -52,6 +52,7 @@ package bsm_tb_pkg;
 
   key_t     to_send [ENGINES][$];
   pending_t pending [ENGINES][$];
+  realtime  last_accepted [ENGINES] = '{default: -1.0};
   int       port_floor [ENGINES][CHANNELS];
 
   // Port behaviour, set by the test
@@ -83,6 +84,11 @@ package bsm_tb_pkg;
   longint tile_last_row [ENGINES][$];
   int     latency [ENGINES][$];
   bit     record_tiles = 0;
+
+  // Last whole answer of each port: the kinds and newest context version that its rows still fit
+  int     answered_count [ENGINES] = '{default: 0};
+  int     answered_kinds [ENGINES] = '{default: 0};   // bit k for kind k
+  int     answered_newest [ENGINES] = '{default: -1};
 
   function automatic void clear_counts();
     answers_total = 0;
@@ -160,6 +166,14 @@ package bsm_tb_pkg;
       answers_checked++;
       if (!complete || request.answers.size() == 0)
         return;
+      answered_count[engine]++;
+      answered_kinds[engine] = 0;
+      answered_newest[engine] = -1;
+      foreach (request.answers[index]) begin
+        answered_kinds[engine] |= 1 << int'(request.answers[index].kind);
+        if (request.answers[index].version > answered_newest[engine])
+          answered_newest[engine] = request.answers[index].version;
+      end
 
       // Count by kind; an answer that fits several kinds widens the range
       zero_tile = 0;
@@ -273,6 +287,10 @@ package bsm_tb_pkg;
   int  memory_stray_permille = 0;
   int  memory_latency_once [logic [39:0]];    // latency of the next read of an address
   bit  memory_error_once [logic [39:0]];      // the next read of an address errs on one beat
+  int  memory_error_beat_once [logic [39:0]]; // the next read of an address errs on this beat (0 to 3)
+  bit  memory_hold [logic [39:0]];            // reads of a listed address give no beat until it is deleted
   int  fetch_count [logic [39:0]];            // AR transfers per address
+  realtime first_beat_time [logic [42:0]];    // beat 0 of the last read, by {ARID, address}
+  realtime last_beat_time [logic [42:0]];     // RLAST of the last read, by {ARID, address}
 
 endpackage
