@@ -6,7 +6,7 @@ THREADS ?= 8
 LANE := build/flow/bsm_lane
 TOP := build/flow/bsm_top
 
-.PHONY: ci test lane-place lane-views top-synth top-place early-lane early-top floorplan-check xcheck scan-shift model constraint-graph pictures clean \
+.PHONY: ci test lane-place lane-views top-synth top-place early-lane early-top floorplan-check xcheck cfg-reset-split scan-shift model constraint-graph pictures clean \
 	flat-timing slvt final-floorplan-check layout signoff
 
 # CI
@@ -55,6 +55,13 @@ floorplan-check: lane-place
 # OWN CHECKS OUTSIDE CI
 xcheck:
 	scripts/reset_xcheck.sh
+
+# Core reset into the cfg domain on a cut of the slave with SDF delays. CFG_RESET_RTL names a commit or a
+# checkout folder.
+CFG_RESET_RTL ?= .
+
+cfg-reset-split:
+	scripts/cfg_reset_split.sh $(CFG_RESET_RTL)
 
 LANE_NETLIST ?= $(LANE)/6_final.v
 TOP_NETLIST ?= $(TOP)/6_final.v
@@ -130,7 +137,7 @@ idle-power:
 # Every level from the checkout to GDS, then the sign-off command on each
 # level and the project's own checks. All of them run, and the target fails
 # if any of them fails.
-OWN_CHECKS ?= floorplan-check final-floorplan-check xcheck constraint-graph scan-shift flat-timing slvt \
+OWN_CHECKS ?= floorplan-check final-floorplan-check xcheck cfg-reset-split constraint-graph scan-shift flat-timing slvt \
 	clock-switch idle-power views-check
 
 signoff: layout
