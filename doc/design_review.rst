@@ -142,8 +142,8 @@ Each was added to the specification and to the test plan before the scheduler wa
    * - S2
      - An asynchronous reset assertion reached the D inputs of ordinary flops inside their setup window, so a context write could land in another channel.
      - serious
-     - The asynchronously asserted reset drives only the port ANDs. Synchronous resets and clock-gate force-on use a copy passed through two more flops on the free domain clock.
-     - ``test=resets_min`` (assertion at ten offsets); sign-off's gatesim on the final netlists of both levels (runs/lane_signoff.rst, runs/top_rebuild.rst)
+     - The asynchronously asserted reset drives only the port ANDs, and every transfer is taken from the port registers ahead of them. Synchronous resets and clock-gate force-on use a copy passed through two more flops on the free domain clock. The cfg domain sees core_rst_n only through a plain two-flop synchronizer on cfg_clk, which gates its readies and qualifies the core's ready and acknowledge.
+     - ``test=resets_min`` (assertion at ten offsets); ``test=ctx_cut`` (core reset around a commit's acknowledge and an AR or AW/W transfer, zero delay); ``make cfg-reset-split`` (the cfg slave with its core-reset path in ASAP7 cells with SS delays from SDF, the reset's fall swept in 1 to 2 ps steps: split registers on the RTL before the synchronizer, none after); sign-off's gatesim on the final netlists of both levels (runs/lane_signoff.rst, runs/top_rebuild.rst)
    * - S3
      - After a cfg reset, a channel set up again with the same epoch hit its old tiles from the old base.
      - serious

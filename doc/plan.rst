@@ -393,3 +393,12 @@ The bench, coverage and mutants are run again on every such change.
    * - An input register on the AXI4 R channel in ``bsm_fill``. Every m_axi_r* input ends at a plain register on the gated fab clock, and the per-ID state and the R FIFO take the beat from it in the next fab cycle, so a fill takes one fab cycle more and the hit path is unchanged. RREADY also keeps room in the R FIFO for the staged beat. The bench's clock-switch run now also sends R beats back to back across a switch, which runs the R FIFO full.
      - Setup in func_lo at SS read -28.9 ps on 3 endpoints, from m_axi_rid through the per-ID state and the push logic into the R FIFO's entry clock gates. These gates are clocked ahead of the fab registers that the port budget counts from, so the path had about half a fab_clk period (*Top ECO, third and fourth rounds*, section Result, runs/top_eco_round3.rst, and the pending row bsm_top:slack:setup/func_lo/SS).
      - The top's bench passes all ten runs (128.00 pixels per cycle, hit latency 17 cycles), coverage reaches 99.6% of lines and 98.9% of branches, and the mutant check catches 27 of 30 and 19 of 20 (build/signoff/top_rtl). The lane's bench and coverage pass (build/signoff/lane_rtl). A top built on it has been routed with its first ECO round, and sign-off reads func_lo setup met at SS there (the previous machine's top missed it by 28.9 ps), while the register's own inputs needed hold cells at SS (runs/top_rebuild_leaf_lane.rst; its sign-off run was stopped before its verdict).
+   * - ``bsm_context_port`` finishes a run whose request line fell before its end (a cfg reset) without an acknowledge, and takes the request raised since then from IDLE and runs it in full.
+     - After a cfg reset cut a commit, the next commit or CTX\_ read was acknowledged when the cut run ended, without its words, clear or readback.
+     - The top's bench passes all twelve runs, ``ctx_cut`` and ``fill_retry`` among them, which fail on the RTL before these changes (128.00 pixels per cycle, hit latency 17 cycles); coverage reaches 99.6% of lines and 98.9% of branches, and the mutant check catches 27 of 30 and 19 of 20 with the survivors of runs/mutant_survivors.rst (build/signoff/top_rtl25).
+   * - ``bsm_tag_pipeline`` drops same-set compares only for a miss that may allocate. A miss whose key is in the miss table only joins or retries, which changes nothing that the compare reads.
+     - A retried miss on a finished entry killed the replay of the engine that held that entry, every three cycles, so both ports stopped (after a failed fill, or a stale fill whose epoch came back).
+     - As above. A model of the tag pipeline with an abstract miss table fails a 12-cycle release bound by BMC before the change and is proved by PDR after it, within that abstraction.
+   * - ``bsm_cfg`` sees core_rst_n through a plain two-flop synchronizer on cfg_clk, which gates AWREADY, WREADY and ARREADY and qualifies ctx_ack and core_ready. AXI4-Lite and AXI4 transfers are taken from the port registers ahead of the reset gates (``bsm_cfg``, ``bsm_fill``).
+     - The asynchronously asserted core reset reached the D inputs of cfg registers in the edge that takes a commit's acknowledge, so B could be sent while the request stayed up, and a host could see ARREADY while the slave missed the AR. The cfg and fab resets reached D inputs through the transfer terms.
+     - As above, and ``make cfg-reset-split``: with SS cell delays, 174 of 501 acknowledge offsets and 497 of 701 transfer offsets split the registers before the change, none after. The top built on these changes is in runs/top_rtl25.rst.

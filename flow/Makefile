@@ -232,7 +232,7 @@ $(eval $(call level_stages,bsm_top,top))
 # untouched nets when the edit session extracts. func_lo and scan_shift are
 # read at the fast corner in sessions of their own, and the edit session in
 # func_hi aims higher where they read worse.
-$(LANE)/5_3_eco.inputs: $(LANE)/5_2_route.odb scripts/hold_eco.tcl scripts/common.tcl bsm_lane/eco_reroute_pins.txt \
+$(LANE)/5_3_eco.inputs: $(LANE)/5_2_route.odb scripts/hold_eco.tcl scripts/via_repair.tcl scripts/common.tcl bsm_lane/eco_reroute_pins.txt \
 		$(flow_sdc_bsm_lane) FORCE
 	$(stamp)
 
@@ -246,7 +246,7 @@ $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.inputs
 
 # TOP HOLD ECO
 # As the lane's, with the slow corner measured in a session of its own.
-$(TOP)/5_3_eco.inputs: $(TOP)/5_2_route.odb scripts/top_eco.tcl scripts/common.tcl bsm_top/eco_reroute_pins.txt \
+$(TOP)/5_3_eco.inputs: $(TOP)/5_2_route.odb scripts/top_eco.tcl scripts/via_repair.tcl scripts/common.tcl bsm_top/eco_reroute_pins.txt \
 		$(flow_sdc_bsm_top) $(MODE_SDC_DIR)/bsm_top.func_hi.sdc $(LANE_VIEWS) FORCE
 	$(stamp)
 
@@ -258,7 +258,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.inputs
 
 # TOP SECOND ECO ROUND
 # The same three sessions on the first round's routed database.
-$(TOP)/5_4_eco.inputs: $(TOP)/5_3_eco.odb scripts/top_eco2.tcl scripts/common.tcl bsm_top/eco2_reroute_pins.txt \
+$(TOP)/5_4_eco.inputs: $(TOP)/5_3_eco.odb scripts/top_eco2.tcl scripts/via_repair.tcl scripts/common.tcl bsm_top/eco2_reroute_pins.txt \
 		$(flow_sdc_bsm_top) $(MODE_SDC_DIR)/bsm_top.func_hi.sdc $(LANE_VIEWS) FORCE
 	$(stamp)
 
@@ -270,7 +270,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.inputs
 
 # TOP THIRD ECO ROUND
 # The same three sessions on the second round's routed database.
-$(TOP)/5_5_eco.inputs: $(TOP)/5_4_eco.odb scripts/top_eco3.tcl scripts/common.tcl bsm_top/eco3_reroute_pins.txt \
+$(TOP)/5_5_eco.inputs: $(TOP)/5_4_eco.odb scripts/top_eco3.tcl scripts/via_repair.tcl scripts/common.tcl bsm_top/eco3_reroute_pins.txt \
 		$(flow_sdc_bsm_top) $(MODE_SDC_DIR)/bsm_top.func_hi.sdc $(LANE_VIEWS) FORCE
 	$(stamp)
 
@@ -282,7 +282,7 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.inputs
 
 # TOP FOURTH ECO ROUND
 # The same three sessions on the third round's routed database.
-$(TOP)/5_6_eco.inputs: $(TOP)/5_5_eco.odb scripts/top_eco4.tcl scripts/common.tcl bsm_top/eco4_reroute_pins.txt \
+$(TOP)/5_6_eco.inputs: $(TOP)/5_5_eco.odb scripts/top_eco4.tcl scripts/via_repair.tcl scripts/common.tcl bsm_top/eco4_reroute_pins.txt \
 		$(flow_sdc_bsm_top) $(MODE_SDC_DIR)/bsm_top.func_hi.sdc $(LANE_VIEWS) FORCE
 	$(stamp)
 

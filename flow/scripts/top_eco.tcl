@@ -687,6 +687,10 @@ foreach net [$block getNets] {
     dict set moved [$net getName] $net
   }
 }
+source [file dirname [info script]]/via_repair.tcl
+dict for {name net} [v1_guard] {
+  dict set moved $name $net
+}
 dict for {name net} $moved {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -705,5 +709,7 @@ close $report
 if { $violations > 0 } {
   error "$level has $violations routing violations after the ECO"
 }
+
+v1_repair $level $build/5_3_eco.v1.drc.rpt 3
 
 write_db $build/5_3_eco.odb

@@ -1431,6 +1431,10 @@ foreach net [$block getNets] {
     dict set moved [$net getName] $net
   }
 }
+source [file dirname [info script]]/via_repair.tcl
+dict for {name net} [v1_guard] {
+  dict set moved $name $net
+}
 dict for {name net} $moved {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -1449,5 +1453,7 @@ close $report
 if { $violations > 0 } {
   error "$level has $violations routing violations after the ECO"
 }
+
+v1_repair $level $build/5_5_eco.v1.drc.rpt 3
 
 write_db $build/5_5_eco.odb
