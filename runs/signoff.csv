@@ -1,17 +1,17 @@
 name,figure,value
 bsm_lane,bench_pixels_per_cycle,128
-bsm_lane,cell_area_um2,4951.44
+bsm_lane,cell_area_um2,4950.06
 bsm_lane,core_area_um2,8021.8
 bsm_lane,die_area_um2,8387.58
 bsm_lane,excepted_endpoints,0
 bsm_lane,exceptions,2
-bsm_lane,hold_slack_ns,0.000995
+bsm_lane,hold_slack_ns,0.00111
 bsm_lane,period_ns,0.8889
-bsm_lane,power_mw,6.00559
-bsm_lane,setup_slack_ns,0.003278
+bsm_lane,power_mw,6.00586
+bsm_lane,setup_slack_ns,0.002616
 bsm_lane,synth_cells,26016
 bsm_lane,timed_endpoints,44193
-bsm_lane,wire_length_um,196852
+bsm_lane,wire_length_um,196865
 bsm_top,bench_hit_latency_cycles,17
 bsm_top,bench_pixels_per_cycle,128
 bsm_top,cell_area_um2,7837.6
