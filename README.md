@@ -88,4 +88,4 @@ runs what CI runs: the sign-off command's lock, design, bench, coverage and muta
 The goals check is left to whole runs, because the locked die-area goals take their figure from the placement check of the routed database, which CI does not build.
 The throughput and hit-latency goals therefore are judged in whole sign-off runs, such as the one recorded for the top.
 
-`make signoff` builds both levels from the checkout to GDS (`make layout`), runs the sign-off command on the lane and then the top, and runs the project's own checks: floorplan checks of the placed and final databases, the four-state reset check, the constraint graph, the scan shift simulation, flat timing with the clock figures, the SLVT share, the clock-switch test and idle power.
+`make signoff` builds both levels from the checkout to GDS (`make layout`), runs the sign-off command on the lane and then the top, and runs the project's own checks: floorplan checks of the placed and final databases, the four-state reset check, the core reset's crossing into the cfg domain with SDF delays (`make cfg-reset-split`), the constraint graph, the scan shift simulation, flat timing with the clock figures, the SLVT share, the clock-switch test and idle power.
