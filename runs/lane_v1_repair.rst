@@ -67,8 +67,16 @@ A scratch session had first repaired the routed database alone in one pass (8 mi
 The lane's abstract is unchanged; its Liberty and hand-off SDCs were committed again (f70395f).
 The lane's sign-off run on this database is in runs/signoff.csv.
 
+Every window
+------------
+
+Sign-off's drc runs the deck on 36 of the lane's 98 windows of about 10 um, drawn anew by ``--seed``.
+It was run again on this database with seeds 1 to 12 (``signoff run signoff/bsm_lane.toml --only drc --seed N -j 2 --out build/signoff/lane_drc_seedN``, about 13 to 15 minutes each).
+Every run passed, with no marker outside the rules that stock blocks break too.
+The windows each run drew were read off its window layouts: together with the whole run's draw they cover all 98 windows, and the window holding the former marker (lane point 29.00, 34.72) was drawn by seeds 1, 6, 9, 10, 11 and 12.
+
 Not checked
 -----------
 
 * The search was not run on the top's own cells before its ECO; it runs there in each ECO round.
-* Sign-off's drc still samples windows, so a V1.S.2 error of another kind would not be found by this search.
+* The window reading is a count made for this record, not a check of the project. The top's own layout was not drawn window by window.
