@@ -110,8 +110,8 @@ reason = "reset and down states of the fill FIFO reset unit, each seen on the ot
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill.u_ar_fifo.read_gray", "u_fill.u_ar_fifo.write_gray", "u_fill.u_r_fifo.read_gray", "u_fill.u_r_fifo.write_gray", "u_fill.u_ar_fifo.read_bin[2]", "u_fill.u_ar_fifo.write_bin[2]", "u_fill.u_r_fifo.write_bin[2]"]
-reason = "Gray-coded FIFO pointers. Synthesis merges the top Gray bit with the top binary bit, which has the same next state, in three of the four pointers (which three depends on the netlist: the R FIFO's read pointer on the frozen RTL, the AR FIFO's write pointer on the RTL with the R channel register), and the binary name crosses"
+from = ["u_fill.u_ar_fifo.read_gray", "u_fill.u_ar_fifo.write_gray", "u_fill.u_r_fifo.read_gray", "u_fill.u_r_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers. Synthesis may merge a pointer's top Gray bit with its top binary bit, which has the same next state, and then the binary name crosses; on the netlist of the RTL with the four changes after freeze every pointer crosses under its Gray name, so only those are listed"
 
 [[crossing]]
 scheme = "qualified"
