@@ -13,60 +13,58 @@ The review findings and their tests are in [doc/design_review.rst](doc/design_re
 
 ## Status
 
-Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze); one change after freeze, an input register on the AXI4 R channel, is listed there with its reason and checks.
+Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze). Four changes after freeze are listed there with their reasons and checks: an input register on the AXI4 R channel, and three mends of faults found on legal input (a context request cut by a cfg reset was acknowledged for the next one, a retried miss could stop two engines on one set for good, and the core reset reached cfg registers asynchronously).
 
-The build folder did not survive a change of machine on 2026-12-25, and again on 2026-12-26, when the routed first-round top's sign-off run was in flight. Both levels were built again on this machine from the committed files, on the leaf-buffer lane and the RTL with the R channel register. The figures below name their runs; those of the lost databases say so.
+The build folder did not survive a change of machine on 2026-12-25, and twice on 2026-12-26. On this machine both levels were built again from the committed files, the top on the RTL with all four changes. The figures below name their runs.
 
-- The lane signs off, but the top's run found a DRC error in its layout at a point that the lane's sampled windows miss (below). Rebuilt with leaf buffers under its row gates (`LANE_TREE=lane_leaves`, the default) and a hold ECO that reads func_lo and scan_shift as well as func_hi and splits data nets near the slew limit, its whole run with `--record` ends in SIGNOFF PASS, 28 checks. It was built again on this machine from the committed files, where its hold ECO now routes every signal net again (runs/lane_eco_reroute.rst), and signed off again with `--record` at commit 8317477 (build/signoff/bsm_lane: setup +3.3 ps, hold +1.0 ps). Its mean clock arrival for the top is 154.1 ps at SS.
-- The top was built again on this machine on that lane (commit 8317477, runs/top_rebuild_leaf_lane.rst) and routed with 0 violations. Two ECO rounds followed on it, each routing every signal net again on its guide, which ended the DRT-1231 stops of earlier rounds: both routed with 0 violations at their first run, in 82 and 93 minutes (`make -C flow THREADS=8 TOP_ECO=hold top-gds top-final-timing`, then `TOP_ECO=hold2`, with the flow of commit f3caf40; runs/top_eco_full_reroute.rst). The Makefile's default is now `TOP_ECO=hold2`, so that `make signoff` builds this database; the third round (`TOP_ECO=hold3`) was not run on this top.
-- The top's whole sign-off run with `--record` on the second round's database (build/signoff/bsm_top, at commit 48d9e7c) ends in SIGNOFF FAIL: 26 checks pass, among them lvs, routing, ir (1.78%), gatesim 20 of 20, bench 16 of 16, equiv, crossings 12 of 12, mutants and rebuilt 7 of 7. slack and electrical are open on their pending rows: setup -76.6 ps in func_hi at SS on 146 endpoints (TNS -2.93 ns), func_lo met; hold -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39; slew 9 pins over 320 ps at SS. clocks failed on port-register skew (54.2 ps, listed) and on its clock-slew pending row, which matched no miss, since clock slew now passes; that row is removed. drc fails rule V1.S.2 at two markers, the same point inside the lane's layout in lanes 2 and 5: a routed via beside the clock gate cell of u_input/u_half0/g_beat[5] stands 21 nm corner to corner from the cell's own V1, against 23 nm. Every lane copy carries it. The lane's own run, which signs off, sampled 36 of its 98 windows and missed that point. It is not mended yet (runs/top_eco_full_reroute.rst).
-- The project's own checks on the same final netlists: scan shift (16 chains, 66,825 scan flops), SLVT share (8.9% with eight lanes), the final floorplan check and the clock-switch test (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; pulse width at SS and FF; and the delayed run of the mux with the final database's SDF at SS and FF, 808 changes each, shortest phase 0.4390 ns at SS against its limit of 0.4375 ns) pass. Flat timing fails on insertion (799.0 ps at SS, limit 595; 527.7 ps at FF) and core-register skew (245.8 ps at SS, 157.9 ps at FF, limit 100). The second round's useful skew delayed the clocks of registers whose data missed setup, and the latest register is now one of them (u_queue3/read_pointer[0]); after the first round the figures were 673.6 and 134.1 ps. cfg_clk insertion meets its limit (418.6 ps at SS, limit 420). The flat slack rows equal the top's sign-off figures. Idle power passes at 9.2% of full load.
-- signoff/pending lists the top's misses with the second round's figures. The third ECO round of the machine before (SIGNOFF OPEN, 27 checks passed, setup -65.8 ps, FF hold -8.7 ps) is described in runs/top_eco_round3.rst; its databases are gone.
-- A fourth tap-tree run for the top (`TOP_TREE=top_taps`: two 150 um trunk segments, the trunk routed alone on M6 and M7) read the trunk 24 ps faster on global-route parasitics but failed at global route, and is not adopted (runs/top_clock_taps.rst, Taps 4).
-- The hand-off views in views/ hold the rebuilt lane's abstract, Liberty and SDCs (commit 8317477) and the top's views of the second ECO round's database (commit 6cfce9e, `make views`); the sign-off run's rebuilt check compares them with those built from the final databases and passes.
+- The lane was rebuilt with a repair step in its ECO stage for the V1.S.2 error that the top's drc had found in every lane copy (runs/lane_v1_repair.rst). Its whole run with `--record` at commit f70395f ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: setup +2.6 ps, hold +1.1 ps). Sign-off's drc run again with seeds 1 to 12 passed every draw, and together the draws cover all 98 of the lane's windows.
+- The top was built from synthesis to detailed route on the new RTL and that lane (runs/top_rtl25.rst). Detailed route took 108 minutes and left 0 violations. The flow's final reports on the routed database, before any ECO round (`make -C flow THREADS=8 TOP_ECO=none top-gds top-final-timing`), read func_hi setup -103.1 ps at SS (TNS -10.79 ns), hold -37.3 ps at FF, and func_lo setup met (+23.5 ps at SS). The V1 search of the ECO stages finds no pair among the top's own vias. No ECO round has been run on this top yet; the Makefile's default (`TOP_ECO=hold2`) chains two rounds, about 100 minutes each on the tops before.
+- The top's whole sign-off run with `--record` on this database (build/signoff/bsm_top, commit 0c4c6bc) had not ended when this README was written. Of its checks that had ended, lock, rebuilt, size, structure, design, placement, equiv, grid, coverage, bench (18 of 18), parasitics, corners, power, macros, gatesim (24 of 24), lvs, rtl, constrained and sdc pass. slack is open on its pending rows (setup -103.1 ps in func_hi at SS on 411 endpoints, hold -37.3 ps at FF on 599). electrical fails on one hold buffer's load (hold24045/Y, 25.2 fF against 23.04 fF), with 159 pins over the slew limit at SS on their row. ir fails at 2.02% on VDD against 2%, at a core-clock delay buffer in the band's middle. clocks fails on clock slew at TT (185.9 ps at a scan lockup latch, 45 pins) and on port-register skew (83.7 ps at SS, on its row). crossings failed on its list of FIFO pointer names, which followed the earlier netlist; with the list of commit 5f62be9 it passes alone on the same database (build/signoff/top_crossings). These misses are the kind that the ECO rounds of the tops before took out.
+- The project's own checks on the final netlists of this top and the rebuilt lane: SLVT share 8.9% with eight lanes (top 10.0%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.6% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain and the constraint graph pass. Flat timing fails on insertion, skew and cfg_clk insertion (Open items), and its slack rows were read while the top's sign-off report was not yet written (build/flat). Idle power and the clock-switch runs had not ended at this commit.
+- The RTL changes pass the bench (18 of 18 runs, among them ctx_cut and fill_retry, which fail on the RTL before them), coverage (99.6% of lines, 98.9% of branches) and mutants (27 of 30, 19 of 20, the survivors of runs/mutant_survivors.rst) in build/signoff/top_rtl25. `make cfg-reset-split` shows the core reset's split across cfg registers on the RTL before the cfg synchronizer and none after.
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
-Each figure in the table names its run. The top's rows come from the second ECO round's database on this machine (flow of commit f3caf40, on the leaf-buffer lane and the RTL with the R channel register) and its whole sign-off run (build/signoff/bsm_top at commit 48d9e7c) unless a row names another run; the lane's rows come from the leaf-buffer lane's whole sign-off run at commit 8317477 on this machine; the die area and outline rows come from the RTL freeze.
+Each figure in the table names its run. The top's rows come from the top routed on this machine before any ECO round (`make -C flow THREADS=8 top-route`, then `TOP_ECO=none top-gds`, on the RTL of commit 3cf1031 with the flow of commit a5d5811) and its whole sign-off run with `--record` (build/signoff/bsm_top at commit 0c4c6bc) unless a row names another run; the lane's rows come from the lane's whole sign-off run at commit f70395f; the die area and outline rows come from the RTL freeze.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all lanes | at least 128 pixels per cycle | 128.00 on the bench's seed; 127.93 to 128.00 over seeds 1 to 6 (listed in signoff/pending) | build/signoff/bsm_top, runs/grant_phase.rst |
-| hit latency | at most 18 core cycles | 17 | build/signoff/bsm_top |
-| coverage | 90% of lines and branches | top 99.6% and 98.9% (also on the RTL with the R channel register), lane 100% and 100% | build/signoff/bsm_top, doc/plan.rst (Changes after freeze), build/signoff/bsm_lane |
-| mutants caught (top) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (also on the RTL with the R channel register) | build/signoff/bsm_top, doc/plan.rst (Changes after freeze) |
+| throughput, all lanes | at least 128 pixels per cycle | 128.00 on the bench's seed; 127.98 on seeds 3 and 5 of 1 to 6 (listed in signoff/pending) | build/signoff/top_rtl25, runs/grant_phase.rst |
+| hit latency | at most 18 core cycles | 17 | build/signoff/top_rtl25 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9% on the RTL with the four changes after freeze, lane 100% and 100% | build/signoff/top_rtl25, build/signoff/bsm_lane (commit f70395f) |
+| mutants caught (top) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 on the RTL with the four changes after freeze, the survivors of runs/mutant_survivors.rst | build/signoff/top_rtl25, doc/plan.rst (Changes after freeze) |
 | mutants caught (lane) | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 with the lane bench (29 of 30, 18 of 20 by the top's bench alone, which is what a release counts); the survivors and their reasons are in runs/mutant_survivors.rst | build/lane_tb_s19/mutants, build/mutants_s19/lane |
-| lane setup, every mode at SS | no negative slack | +3.3 ps (func_hi, pix_ready into the pixel port's skid register), leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 8317477), runs/lane_eco_reroute.rst |
-| lane hold, every mode at FF | no negative slack | +1.0 ps at FF in every mode (a scan link in the staging rows), leaf-buffer lane with its ECO stage | build/signoff/bsm_lane (commit 8317477), runs/lane_eco_reroute.rst |
-| lane DRC, LVS, routing | clean | drc pass on the 36 of 98 windows that the lane's run sampled, lvs pass, 0 router violations; the top's run found one V1.S.2 marker of the lane's layout (in lanes 2 and 5) at a point those windows miss (not mended, listed) | build/signoff/bsm_lane (commit 8317477), build/signoff/bsm_top (second ECO round) |
-| top DRC, LVS, routing | clean | drc fails rule V1.S.2 at two markers (397 of 1,984 windows), one point of the lane's layout seen in lanes 2 and 5 (listed under Open items), lvs and routing pass, 0 router violations after the second ECO round | build/signoff/bsm_top (second ECO round), runs/top_eco_full_reroute.rst |
-| top setup after routing | no negative slack | -76.6 ps func_hi at SS (146 endpoints, TNS -2.93 ns; miss, listed), func_lo met; -172.8 ps before the ECO rounds, -65.8 ps after the third round on the machine before | build/signoff/bsm_top (second ECO round), runs/top_eco_full_reroute.rst |
-| top hold after routing | no negative slack | -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39, -4.3 ps at TT on 4, scan links (misses, listed); -45.3 ps at FF before the ECO rounds | build/signoff/bsm_top (second ECO round), runs/top_eco_full_reroute.rst |
-| core-clock skew | at most 100 ps | 245.8 ps at SS, 157.9 ps at FF, flat over both levels (miss, listed); 134.1 ps at SS after the first ECO round, before the second round's useful skew | `make flat-timing` on the second ECO round's top, runs/top_eco_full_reroute.rst |
-| insertion from either PLL pin | at most 595 ps | 799.0 ps at SS, 527.7 ps at FF (miss, listed), latest at u_queue3/read_pointer[0], a register whose clock the second round's useful skew delayed; 673.6 ps at SS after the first round | `make flat-timing` on the second ECO round's top, runs/top_eco_full_reroute.rst |
-| cfg_clk insertion | at most 420 ps | 418.6 ps at SS, 281.9 ps at FF (met) | `make flat-timing` on the second ECO round's top, runs/top_eco_full_reroute.rst |
-| idle power | at most 15% of func_hi full load | 9.2% (10.3 mW against 112.1 mW of standard cells, final netlists) | `make idle-power` on the second ECO round's top, runs/top_eco_full_reroute.rst |
-| SLVT share | at most 28% of instances | 8.9% with eight lanes (top 10.0%, lane 8.6%) | `make slvt` on the second ECO round's top, runs/top_eco_full_reroute.rst |
-| lane utilization | 58% at start | 57.9% at start, 61.7% final | `make final-floorplan-check` on the lane of 8317477 |
-| top utilization | 52% at start | 51.8% at start, 52.7% final | `make final-floorplan-check` on the second ECO round's top, runs/top_eco_full_reroute.rst |
-| channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` on the second ECO round's top, runs/top_eco_full_reroute.rst |
+| lane setup, every mode at SS | no negative slack | +2.6 ps (func_hi), leaf-buffer lane with its ECO stage and V1 repair | build/signoff/bsm_lane (commit f70395f), runs/lane_v1_repair.rst |
+| lane hold, every mode at FF | no negative slack | +1.1 ps at FF in every mode, leaf-buffer lane with its ECO stage and V1 repair | build/signoff/bsm_lane (commit f70395f), runs/lane_v1_repair.rst |
+| lane DRC, LVS, routing | clean | drc pass on the run's 36 of 98 windows and on the draws of seeds 1 to 12, which together cover all 98 (the former V1.S.2 point among them), lvs pass, 0 router violations | build/signoff/bsm_lane (commit f70395f), build/signoff/lane_drc_seed1 to lane_drc_seed12, runs/lane_v1_repair.rst |
+| top DRC, LVS, routing | clean | lvs pass, 0 router violations; drc not yet judged at this commit | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
+| top setup after routing | no negative slack | -103.1 ps func_hi at SS (411 of 20,777 endpoints, TNS -10.79 ns; miss, listed), u_fill/r_id into u_bank0's SRAM write enable; func_lo met; before any ECO round | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
+| top hold after routing | no negative slack | -37.3 ps at FF on 599 endpoints (u_crossbar/g_lane[1].data_q[56] into lane 1), -9.4 ps at TT on 51, -3.2 ps at SS on 2 (misses, listed); before any ECO round | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
+| core-clock skew | at most 100 ps | 184.5 ps at SS, 116.0 ps at FF, flat over both levels (miss, listed) | `make flat-timing` on the routed top before any ECO round, runs/top_rtl25.rst |
+| insertion from either PLL pin | at most 595 ps | 721.1 ps at SS (latest at the lockup latch scan_lockup_6_10), 475.3 ps at FF (miss, listed) | `make flat-timing` on the routed top before any ECO round, runs/top_rtl25.rst |
+| cfg_clk insertion | at most 420 ps | 439.5 ps at SS (miss, listed), 292.8 ps at FF | `make flat-timing` on the routed top before any ECO round, runs/top_rtl25.rst |
+| idle power | at most 15% of func_hi full load | not measured yet on this top (`make idle-power` had not ended at this commit); 9.2% on the top before | `make idle-power` on the routed top before any ECO round, runs/top_rtl25.rst |
+| SLVT share | at most 28% of instances | 8.9% with eight lanes (top 10.0%, lane 8.6%) | `make slvt` on the routed top before any ECO round |
+| lane utilization | 58% at start | 57.9% at start, 61.7% final | `make final-floorplan-check` on the lane of f70395f |
+| top utilization | 52% at start | 51.8% at start, 52.6% final | `make final-floorplan-check` on the routed top before any ECO round |
+| channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` on the routed top before any ECO round |
 | die area | top at most 191,100 um2, lane at most 8,390 um2 (locked goals) | top 191,073 um2 (614.304 x 311.040 um), lane 8,387.6 um2 (60.912 x 137.700 um) | outlines at RTL freeze, doc/plan.rst |
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
-| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 1.78% VDD and 1.75% VSS | build/signoff/bsm_lane (commit 8317477), build/signoff/bsm_top (second ECO round), runs/top_eco_full_reroute.rst |
-| scan chains | every chain shifts | lane 2 of 2 and top 16 of 16 (66,825 scan flops), scan enables traced | `make scan-shift` on the second ECO round's top, runs/top_eco_full_reroute.rst, runs/scan_shift.rst |
-| clock switch | no pixel lost, no phase under 0.443 ns | pass on the final netlists: 88 clk_sel changes a seed on seeds 1 to 3 without cell delays (shortest phase 0.4440 ns, 0 bench errors); the mux alone with the final database's SDF, 808 changes at SS and at FF (shortest 0.4390 ns at SS, limit 0.4375 ns there); static pulse width at SS and FF in both functional modes (core root slack 4.0 ps) | `make clock-switch` on the second ECO round's top, runs/top_eco_full_reroute.rst, runs/clock_switch.rst |
+| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 2.02% VDD (miss, listed) at delaybuf_49_core_clk in the band's middle, VSS within its limit | build/signoff/bsm_lane (commit f70395f), build/signoff/bsm_top (commit 0c4c6bc) |
+| scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the routed top before any ECO round, runs/scan_shift.rst |
+| clock switch | no pixel lost, no phase under 0.443 ns | static pulse width at SS and FF in both functional modes passes on the final netlists (least slack 291.8 ps in func_lo at SS, at a lockup latch); the three-seed switch run and the mux's delay run had not ended at this commit | `make clock-switch` on the routed top before any ECO round, runs/clock_switch.rst |
 
 Open items:
 
-- Top setup: -76.6 ps in func_hi at SS on 146 endpoints (TNS -2.93 ns) after the second ECO round, all launched by the tag pipeline's compare registers (u_tag_pipeline/compare_channel[1]) into its staged_valid registers, the request queues' read pointers and the grant's registers. The pop is decided in the compare cycle from the tag and context SRAMs' read data and crosses about 300 um to the queues at the band's ends. Threshold voltage swaps, sizing with useful skew, and useful skew for clock gates, on this top and the earlier ones, have not closed it; the previous machine's older top reached -65.8 ps after three rounds. A registered pop is an RTL change after freeze (runs/top_eco_full_reroute.rst, runs/top_eco_round3.rst). func_lo meets setup.
-- Top hold: -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39 and -4.3 ps at TT on 4, all scan links. The worst at FF is captured through one of the second round's clock split buffers. The third round's script aims its delay cells higher for this reason, and was not run on this top.
-- Top slew: 9 pins over 320 ps at SS (worst 337.7 ps), 6 at TT and 6 at FF, after the second round's sizing (205 at SS before). core_clk port-register skew reaches 54.2 ps in u_queue5 (limit 44.4 ps; 65 of 897 registers over at SS). Clock slew now passes in every mode (276.7 ps at TT before the ECO rounds).
-- Clock tree: flat over both levels at SS on the second round's final netlists, insertion reaches 799.0 ps (limit 595) and core-register skew 245.8 ps (limit 100; 157.9 ps at FF). The routed top before its ECO rounds read 672.5 and 132.9 ps. The second round's useful skew, which took setup from -132.8 to -76.6 ps, delayed the latest registers further, so on this design setup and the insertion and skew targets pull against each other. On the first round's worst path, the tree takes about 318 ps at SS from the PLL pin to the root of the top's register tree, three balancing buffers included, and about 300 ps through that tree's eight buffer levels. cfg_clk insertion meets its limit (418.6 ps).
-- DRC: the top's run fails rule V1.S.2 (corner-to-corner spacing of V1 cuts with M2 end-caps, 23 nm) at one point of the lane's layout, lane coordinates (29.00, 34.72), seen in lanes 2 and 5 where the top's sampled windows cover it. A via that the lane's router put on a pin of the clock gate of u_input/u_half0/g_beat[5] (ICGx8DC_ASAP7_75t_L) stands about 21 nm from a V1 inside the cell. The lane's own drc passed on 36 of 98 windows, which miss that point. Mending it needs a lane ECO, the lane's sign-off and views, and the top's run again; none was run in this session (runs/top_eco_full_reroute.rst).
-- Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.93 to 127.99 on three of six seeds (runs/grant_phase.rst).
-- The lane's tree now reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The rebuilt lane's setup (+3.3 ps) and hold (+1.0 ps) are thin (build/signoff/bsm_lane, commit 8317477), and flat timing inside the top has read a lane's hold 4 to 6 ps worse than the lane alone.
-- The top has not been signed off: its whole run ends in SIGNOFF FAIL, with the misses above.
-- The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` fails: on this machine's views the worst setup slack differs by 0.33 ps at SS and 0.16 ps at FF in each of the lane's six cases and by 3.16 ps in the top's func_lo at FF, against its 0.1 ps; hold agrees in all 12 (runs/top_eco_full_reroute.rst, runs/handoff_views.rst).
-- The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with the delay run of the mux alone, which passes on the second round's netlists (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
+- The top has not been signed off. It is routed on the RTL with the four changes after freeze, and no ECO round has been run on it yet. Its sign-off run's misses are listed above.
+- Top setup: the flow's final report reads -103.1 ps in func_hi at SS (TNS -10.79 ns) before any ECO round. Its worst paths are the fill's write into the bank SRAMs (u_fill/r_id to u_bank0/u_sram) and a search port's req_valid into a queue gate that the tree builder cloned. On the tops of the machines before, the ECO rounds took these and left the tag pipeline's compare-to-pop path (u_tag_pipeline/compare_channel[1] into the queues' read pointers and the grant), whose pop is decided in the compare cycle from the SRAMs' read data and crosses about 300 um; it stood at -76.6 ps after two rounds and -65.8 ps after three (runs/top_eco_full_reroute.rst, runs/top_eco_round3.rst). A registered pop would be another RTL change after freeze. func_lo meets setup.
+- Top hold: -37.3 ps at FF in the flow's final report before any ECO round. The rounds before took it to -11.1 ps, on scan links (runs/top_eco_full_reroute.rst).
+- Clock tree: flat over both levels at SS on this top's final netlists, before any ECO round, insertion reaches 721.1 ps (limit 595), the latest clock pin being the lockup latch scan_lockup_6_10, core-register skew 184.5 ps (limit 100; 116.0 ps at FF), and cfg_clk insertion 439.5 ps (limit 420), which the tops before met (418.6 ps). The routed top of the machine before read 672.5 and 132.9 ps before its ECO rounds (runs/top_rebuild_leaf_lane.rst). The tree of this top was not traced further.
+- Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.98 on seeds 3 and 5 of six. The stalls of the earlier RTL were bank-window waits (runs/grant_phase.rst); these two were not traced.
+- The tag pipeline may still drop a holder's compare while another engine's miss in the same set parks or allocates. Each such drop waits on an outside event (an entry freed, a read ended, a fill ended), so it is not the livelock that was mended, but no bound on it under sustained same-set traffic has been shown. The proof of the mend covers a model of the tag pipeline with an abstract miss table and two engines only.
+- `make cfg-reset-split` runs in Icarus, which applies no timing checks and models no metastability, on a cut of the cfg slave without placement or clock skew, at SS delays only.
+- The lane's tree reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The rebuilt lane's setup (+2.6 ps) and hold (+1.1 ps) are thin (build/signoff/bsm_lane, commit f70395f).
+- The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` has failed on every set of views so far by 0.2 to 3.2 ps of setup slack against its 0.1 ps, with hold agreeing (runs/top_eco_full_reroute.rst, runs/handoff_views.rst). On this machine's views it had not ended at this commit.
+- The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with the delay run of the mux alone (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
 
 ## Tools
 
