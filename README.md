@@ -20,7 +20,7 @@ The build folder did not survive a change of machine on 2026-12-25, and twice on
 - The lane was rebuilt with a repair step in its ECO stage for the V1.S.2 error that the top's drc had found in every lane copy (runs/lane_v1_repair.rst). Its whole run with `--record` at commit f70395f ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: setup +2.6 ps, hold +1.1 ps). Sign-off's drc run again with seeds 1 to 12 passed every draw, and together the draws cover all 98 of the lane's windows.
 - The top was built from synthesis to detailed route on the new RTL and that lane (runs/top_rtl25.rst). Detailed route took 108 minutes and left 0 violations. The flow's final reports on the routed database, before any ECO round (`make -C flow THREADS=8 TOP_ECO=none top-gds top-final-timing`), read func_hi setup -103.1 ps at SS (TNS -10.79 ns), hold -37.3 ps at FF, and func_lo setup met (+23.5 ps at SS). The V1 search of the ECO stages finds no pair among the top's own vias. No ECO round has been run on this top yet; the Makefile's default (`TOP_ECO=hold2`) chains two rounds, about 100 minutes each on the tops before.
 - The top's whole sign-off run with `--record` on this database (build/signoff/bsm_top, commit 0c4c6bc) had not ended when this README was written. Of its checks that had ended, lock, rebuilt, size, structure, design, placement, equiv, grid, coverage, bench (18 of 18), parasitics, corners, power, macros, gatesim (24 of 24), lvs, rtl, constrained and sdc pass. slack is open on its pending rows (setup -103.1 ps in func_hi at SS on 411 endpoints, hold -37.3 ps at FF on 599). electrical fails on one hold buffer's load (hold24045/Y, 25.2 fF against 23.04 fF), with 159 pins over the slew limit at SS on their row. ir fails at 2.02% on VDD against 2%, at a core-clock delay buffer in the band's middle. clocks fails on clock slew at TT (185.9 ps at a scan lockup latch, 45 pins) and on port-register skew (83.7 ps at SS, on its row). crossings failed on its list of FIFO pointer names, which followed the earlier netlist; with the list of commit 5f62be9 it passes alone on the same database (build/signoff/top_crossings). These misses are the kind that the ECO rounds of the tops before took out.
-- The project's own checks on the final netlists of this top and the rebuilt lane: SLVT share 8.9% with eight lanes (top 10.0%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.6% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain and the constraint graph pass. Flat timing fails on insertion, skew and cfg_clk insertion (Open items), and its slack rows were read while the top's sign-off report was not yet written (build/flat). Idle power and the clock-switch runs had not ended at this commit.
+- The project's own checks on the final netlists of this top and the rebuilt lane: SLVT share 8.9% with eight lanes (top 10.0%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.6% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain and the constraint graph pass. Flat timing fails on insertion, skew and cfg_clk insertion (Open items), and its slack rows were read while the top's sign-off report was not yet written (build/flat). The clock-switch test passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width). Idle power had not ended at this commit.
 - The RTL changes pass the bench (18 of 18 runs, among them ctx_cut and fill_retry, which fail on the RTL before them), coverage (99.6% of lines, 98.9% of branches) and mutants (27 of 30, 19 of 20, the survivors of runs/mutant_survivors.rst) in build/signoff/top_rtl25. `make cfg-reset-split` shows the core reset's split across cfg registers on the RTL before the cfg synchronizer and none after.
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
@@ -51,7 +51,7 @@ Each figure in the table names its run. The top's rows come from the top routed 
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
 | static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 2.02% VDD (miss, listed) at delaybuf_49_core_clk in the band's middle, VSS within its limit | build/signoff/bsm_lane (commit f70395f), build/signoff/bsm_top (commit 0c4c6bc) |
 | scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the routed top before any ECO round, runs/scan_shift.rst |
-| clock switch | no pixel lost, no phase under 0.443 ns | static pulse width at SS and FF in both functional modes passes on the final netlists (least slack 291.8 ps in func_lo at SS, at a lockup latch); the three-seed switch run and the mux's delay run had not ended at this commit | `make clock-switch` on the routed top before any ECO round, runs/clock_switch.rst |
+| clock switch | no pixel lost, no phase under 0.443 ns | pass on the final netlists: 88 clk_sel changes a seed on seeds 1 to 3 without cell delays (shortest phase 0.4440 ns, 0 bench errors); the mux alone with the final database's SDF, 808 changes at each of three PLL offsets at SS and at FF (shortest 0.4380 ns at SS against 0.4365 ns there, 0.4430 ns at FF against 0.4415 ns); static pulse width at SS and FF in both functional modes (least slack 291.8 ps, at a lockup latch) | `make clock-switch` on the routed top before any ECO round, runs/clock_switch.rst |
 
 Open items:
 
@@ -63,7 +63,7 @@ Open items:
 - The tag pipeline may still drop a holder's compare while another engine's miss in the same set parks or allocates. Each such drop waits on an outside event (an entry freed, a read ended, a fill ended), so it is not the livelock that was mended, but no bound on it under sustained same-set traffic has been shown. The proof of the mend covers a model of the tag pipeline with an abstract miss table and two engines only.
 - `make cfg-reset-split` runs in Icarus, which applies no timing checks and models no metastability, on a cut of the cfg slave without placement or clock skew, at SS delays only.
 - The lane's tree reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The rebuilt lane's setup (+2.6 ps) and hold (+1.1 ps) are thin (build/signoff/bsm_lane, commit f70395f).
-- The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` has failed on every set of views so far by 0.2 to 3.2 ps of setup slack against its 0.1 ps, with hold agreeing (runs/top_eco_full_reroute.rst, runs/handoff_views.rst). On this machine's views it had not ended at this commit.
+- The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` has failed on every set of views so far by 0.1 to 3.2 ps of setup slack against its 0.1 ps, with hold agreeing (runs/top_eco_full_reroute.rst, runs/handoff_views.rst). On this machine's views it differs in 9 of 12 cases, by 0.14 to 0.22 ps in the lane's and up to 1.63 ps in the top's func_lo at SS; hold agrees in all 12 (runs/top_rtl25.rst).
 - The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with the delay run of the mux alone (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
 
 ## Tools
