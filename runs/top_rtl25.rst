@@ -58,16 +58,17 @@ The V1 search of the ECO stages (flow/scripts/via_repair.tcl) found no pair amon
 Sign-off
 --------
 
-``signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top`` at commit 0c4c6bc. The checks that had ended when this record was first written:
+``signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top`` at commit 0c4c6bc ended in SIGNOFF FAIL after 73 minutes, 25 checks passed:
 
 .. code-block:: text
 
    PASS  lock, rebuilt (7 of 7), size, structure, design, placement, equiv, grid, coverage, bench (18 of 18),
-         parasitics, corners, power, macros, gatesim (24 of 24), lvs, rtl, constrained, sdc
+         parasitics, corners, power, macros, gatesim (24 of 24), lvs, rtl, exceptions, constrained, sdc,
+         routing, mutants, drc (397 of 1,984 windows), levels, goals
    OPEN  slack: setup/func_hi/SS -103.1 ps on 411 of 20,777 endpoints (u_fill/r_id[1] -> u_bank0 SRAM we_in);
          hold at FF -37.3 ps on 599 (u_crossbar/g_lane[1].data_q[56] -> u_lane1/xbar_data[56]), TT -9.4 ps on 51, SS -3.2 ps on 2
    FAIL  electrical: capacitance hold24045/Y 25.2 fF (at most 23.04) in every mode and corner; slew 159 pins at SS (on its row)
-   FAIL  ir: drop/VDD 2.0151% (at most 2) at delaybuf_49_core_clk (270.972, 164.43)
+   FAIL  ir: drop/VDD 2.0151% (at most 2) at delaybuf_49_core_clk (270.972, 164.43); VSS 1.81%
    FAIL  clocks: clock slew at TT 185.93 ps (at most 60) at scan_lockup_10_19/CLK, 45 of 8720 pins;
          port skew 83.7 ps at SS (on its row)
    FAIL  crossings: the synchroniser entry's binary pointer names match no crossing
@@ -91,11 +92,13 @@ On the final netlists of this top and the rebuilt lane:
    make cfg-reset-split         PASS  0 of 501 and 0 of 701 offsets split
    make constraint-graph        PASS
    make flat-timing             FAIL  insertion 721.1 ps SS (limit 595), skew 184.5 ps SS / 116.0 ps FF (limit 100),
-                                      cfg_clk insertion 439.5 ps SS (limit 420); read while the top's sign-off report
-                                      was not yet written, so its slack rows have no top figure
+                                      cfg_clk insertion 439.5 ps SS (limit 420); flat func_hi setup -155.4 ps at SS
+                                      (srch1_req_valid -> clone_1_u_queue1/g_entry[3].u_gate, -103.1 ps in the top
+                                      alone) and hold -45.6 ps at FF (-37.3 ps alone); the difference was not traced
    make clock-switch            PASS  seeds 1 to 3, 88 clk_sel changes each, shortest phase 0.4440 ns, 0 bench errors;
                                       mux delay run 808 changes at three PLL offsets, SS 0.4380 ns (limit 0.4365),
                                       FF 0.4430 ns (limit 0.4415); pulse width least slack 291.8 ps
+   make idle-power              PASS  8.9% (9.97 mW idle against 111.7 mW full load, standard cells)
    make views-check             FAIL  setup differs in 9 of 12 cases (lane 0.22 ps SS, 0.14 ps FF; top func_hi FF
                                       0.17 ps, func_lo SS 1.63 ps, func_lo FF 0.71 ps; limit 0.1 ps); hold agrees
 

@@ -19,8 +19,8 @@ The build folder did not survive a change of machine on 2026-12-25, and twice on
 
 - The lane was rebuilt with a repair step in its ECO stage for the V1.S.2 error that the top's drc had found in every lane copy (runs/lane_v1_repair.rst). Its whole run with `--record` at commit f70395f ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: setup +2.6 ps, hold +1.1 ps). Sign-off's drc run again with seeds 1 to 12 passed every draw, and together the draws cover all 98 of the lane's windows.
 - The top was built from synthesis to detailed route on the new RTL and that lane (runs/top_rtl25.rst). Detailed route took 108 minutes and left 0 violations. The flow's final reports on the routed database, before any ECO round (`make -C flow THREADS=8 TOP_ECO=none top-gds top-final-timing`), read func_hi setup -103.1 ps at SS (TNS -10.79 ns), hold -37.3 ps at FF, and func_lo setup met (+23.5 ps at SS). The V1 search of the ECO stages finds no pair among the top's own vias. No ECO round has been run on this top yet; the Makefile's default (`TOP_ECO=hold2`) chains two rounds, about 100 minutes each on the tops before.
-- The top's whole sign-off run with `--record` on this database (build/signoff/bsm_top, commit 0c4c6bc) had not ended when this README was written. Of its checks that had ended, lock, rebuilt, size, structure, design, placement, equiv, grid, coverage, bench (18 of 18), parasitics, corners, power, macros, gatesim (24 of 24), lvs, rtl, constrained and sdc pass. slack is open on its pending rows (setup -103.1 ps in func_hi at SS on 411 endpoints, hold -37.3 ps at FF on 599). electrical fails on one hold buffer's load (hold24045/Y, 25.2 fF against 23.04 fF), with 159 pins over the slew limit at SS on their row. ir fails at 2.02% on VDD against 2%, at a core-clock delay buffer in the band's middle. clocks fails on clock slew at TT (185.9 ps at a scan lockup latch, 45 pins) and on port-register skew (83.7 ps at SS, on its row). crossings failed on its list of FIFO pointer names, which followed the earlier netlist; with the list of commit 5f62be9 it passes alone on the same database (build/signoff/top_crossings). These misses are the kind that the ECO rounds of the tops before took out.
-- The project's own checks on the final netlists of this top and the rebuilt lane: SLVT share 8.9% with eight lanes (top 10.0%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.6% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain and the constraint graph pass. Flat timing fails on insertion, skew and cfg_clk insertion (Open items), and its slack rows were read while the top's sign-off report was not yet written (build/flat). The clock-switch test passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width). Idle power had not ended at this commit.
+- The top's whole sign-off run with `--record` on this database (build/signoff/bsm_top, commit 0c4c6bc) ends in SIGNOFF FAIL: 25 checks pass, among them drc (397 of 1,984 windows), lvs, routing, gatesim (24 of 24), bench (18 of 18), equiv, rtl, coverage, mutants and rebuilt (7 of 7). slack is open on its pending rows (setup -103.1 ps in func_hi at SS on 411 endpoints, hold -37.3 ps at FF on 599). electrical fails on one hold buffer's load (hold24045/Y, 25.2 fF against 23.04 fF), with 159 pins over the slew limit at SS on their row. ir fails at 2.02% on VDD against 2% (VSS 1.81%), at a core-clock delay buffer in the band's middle. clocks fails on clock slew at TT (185.9 ps at a scan lockup latch, 45 pins) and on port-register skew (83.7 ps at SS, on its row). crossings failed on its list of FIFO pointer names, which followed the earlier netlist; with the list of commit 5f62be9 it passes alone on the same database (build/signoff/top_crossings). These misses are the kind that the ECO rounds of the tops before took out; signoff/pending now lists each of them.
+- The project's own checks on the final netlists of this top and the rebuilt lane: SLVT share 8.9% with eight lanes (top 10.0%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.6% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain and the constraint graph pass. Flat timing fails on insertion, skew and cfg_clk insertion (Open items), and its slack rows read worse than the top alone in two places: func_hi setup -155.4 ps at SS against -103.1 ps, on a search port's req_valid into a cloned queue gate, and hold -45.6 ps at FF against -37.3 ps (build/flat; the difference was not traced). The clock-switch test passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width). Idle power passes at 8.9% of full load (9.97 mW against 111.7 mW).
 - The RTL changes pass the bench (18 of 18 runs, among them ctx_cut and fill_retry, which fail on the RTL before them), coverage (99.6% of lines, 98.9% of branches) and mutants (27 of 30, 19 of 20, the survivors of runs/mutant_survivors.rst) in build/signoff/top_rtl25. `make cfg-reset-split` shows the core reset's split across cfg registers on the RTL before the cfg synchronizer and none after.
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
@@ -36,20 +36,20 @@ Each figure in the table names its run. The top's rows come from the top routed 
 | lane setup, every mode at SS | no negative slack | +2.6 ps (func_hi), leaf-buffer lane with its ECO stage and V1 repair | build/signoff/bsm_lane (commit f70395f), runs/lane_v1_repair.rst |
 | lane hold, every mode at FF | no negative slack | +1.1 ps at FF in every mode, leaf-buffer lane with its ECO stage and V1 repair | build/signoff/bsm_lane (commit f70395f), runs/lane_v1_repair.rst |
 | lane DRC, LVS, routing | clean | drc pass on the run's 36 of 98 windows and on the draws of seeds 1 to 12, which together cover all 98 (the former V1.S.2 point among them), lvs pass, 0 router violations | build/signoff/bsm_lane (commit f70395f), build/signoff/lane_drc_seed1 to lane_drc_seed12, runs/lane_v1_repair.rst |
-| top DRC, LVS, routing | clean | lvs pass, 0 router violations; drc not yet judged at this commit | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
+| top DRC, LVS, routing | clean | drc pass on 397 of 1,984 windows, lvs and routing pass, 0 router violations | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
 | top setup after routing | no negative slack | -103.1 ps func_hi at SS (411 of 20,777 endpoints, TNS -10.79 ns; miss, listed), u_fill/r_id into u_bank0's SRAM write enable; func_lo met; before any ECO round | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
 | top hold after routing | no negative slack | -37.3 ps at FF on 599 endpoints (u_crossbar/g_lane[1].data_q[56] into lane 1), -9.4 ps at TT on 51, -3.2 ps at SS on 2 (misses, listed); before any ECO round | build/signoff/bsm_top (commit 0c4c6bc), runs/top_rtl25.rst |
 | core-clock skew | at most 100 ps | 184.5 ps at SS, 116.0 ps at FF, flat over both levels (miss, listed) | `make flat-timing` on the routed top before any ECO round, runs/top_rtl25.rst |
 | insertion from either PLL pin | at most 595 ps | 721.1 ps at SS (latest at the lockup latch scan_lockup_6_10), 475.3 ps at FF (miss, listed) | `make flat-timing` on the routed top before any ECO round, runs/top_rtl25.rst |
 | cfg_clk insertion | at most 420 ps | 439.5 ps at SS (miss, listed), 292.8 ps at FF | `make flat-timing` on the routed top before any ECO round, runs/top_rtl25.rst |
-| idle power | at most 15% of func_hi full load | not measured yet on this top (`make idle-power` had not ended at this commit); 9.2% on the top before | `make idle-power` on the routed top before any ECO round, runs/top_rtl25.rst |
+| idle power | at most 15% of func_hi full load | 8.9% (9.97 mW against 111.7 mW of standard cells, final netlists) | `make idle-power` on the routed top before any ECO round, runs/top_rtl25.rst |
 | SLVT share | at most 28% of instances | 8.9% with eight lanes (top 10.0%, lane 8.6%) | `make slvt` on the routed top before any ECO round |
 | lane utilization | 58% at start | 57.9% at start, 61.7% final | `make final-floorplan-check` on the lane of f70395f |
 | top utilization | 52% at start | 51.8% at start, 52.6% final | `make final-floorplan-check` on the routed top before any ECO round |
 | channel between lanes | at most 12 um | 11.66 um | `make final-floorplan-check` on the routed top before any ECO round |
 | die area | top at most 191,100 um2, lane at most 8,390 um2 (locked goals) | top 191,073 um2 (614.304 x 311.040 um), lane 8,387.6 um2 (60.912 x 137.700 um) | outlines at RTL freeze, doc/plan.rst |
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
-| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 2.02% VDD (miss, listed) at delaybuf_49_core_clk in the band's middle, VSS within its limit | build/signoff/bsm_lane (commit f70395f), build/signoff/bsm_top (commit 0c4c6bc) |
+| static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 2.02% VDD (miss, listed) at delaybuf_49_core_clk in the band's middle, 1.81% VSS | build/signoff/bsm_lane (commit f70395f), build/signoff/bsm_top (commit 0c4c6bc) |
 | scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the routed top before any ECO round, runs/scan_shift.rst |
 | clock switch | no pixel lost, no phase under 0.443 ns | pass on the final netlists: 88 clk_sel changes a seed on seeds 1 to 3 without cell delays (shortest phase 0.4440 ns, 0 bench errors); the mux alone with the final database's SDF, 808 changes at each of three PLL offsets at SS and at FF (shortest 0.4380 ns at SS against 0.4365 ns there, 0.4430 ns at FF against 0.4415 ns); static pulse width at SS and FF in both functional modes (least slack 291.8 ps, at a lockup latch) | `make clock-switch` on the routed top before any ECO round, runs/clock_switch.rst |
 
