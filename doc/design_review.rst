@@ -42,7 +42,7 @@ First review
      - With one bank per tile, bank collisions cost about 10% of throughput (112 to 121 pixels per cycle).
      - serious
      - Each tile striped over four banks, channel and tile_y folded into the bank bits, a third lane input half as the first fallback.
-     - ``test=workload``, FIGURE pixels_per_cycle on random keys and on same-position keys. The third input buffer was needed (117 with two). The figure is 127.43, still under 128, and stays open.
+     - ``test=workload``, FIGURE pixels_per_cycle on random keys and on same-position keys. The third input buffer was needed (117 with two), and the grant schedules bank loads on one cycle parity. The figure is 128.00 on the bench's seed and 127.98 on seeds 3 and 5 of six, which stays open (run record *Grant phase alignment*, section *Current RTL*).
    * - O6
      - The kit's bank model ORs writes into the array and the small SRAM has no model, so no refill could be checked.
      - moderate

@@ -446,7 +446,7 @@ The items below stand in ``signoff/pending`` with their figures, and all but the
 * The lane signs off (setup +3.3 ps, hold +1.0 ps), and the top's levels check passes through it; but the top's drc check finds one V1.S.2 error inside the lane's layout, at a point that the lane's own sampled windows miss (same run).
 * Slew exceeds 320 ps on 9 pins at SS (worst 337.7 ps), 6 at TT and 6 at FF (same run).
 * The core_clk port registers sit up to 54.2 ps from the mean at SS (limit 44.4 ps), 65 of 897, in ``u_queue5``. Clock slew passes in every mode (same run).
-* Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2 and 5, but 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, from bank-window waits (*Grant phase alignment*).
+* Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2, 4 and 6, but 127.98 on seeds 3 and 5 (run record *Grant phase alignment*, section *Current RTL*).
 * The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs in 7 of 12 cases: by 0.33 ps at SS and 0.16 ps at FF in each of the lane's, and by 3.16 ps in the top's func_lo at FF; hold agrees in every case (``make views-check`` on the views of 2026-12-26).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.
 

@@ -113,7 +113,7 @@ With two buffers the slack was 11 cycles, and the workload gave 117 pixels per c
 With three it gave 127.2 to 127.7 on random resident tiles over six seeds, and 128.00 on one position over eight channels.
 Nearly every stall was a tile waiting for a bank window, and 58% of those cycles were blocked only by a tile granted one cycle out of phase, because a tile holds each bank bus for two cycles and mixed parities leave one-cycle holes.
 The grant therefore schedules every bank load on one cycle parity. A grant made in the other parity starts one cycle later, a returned credit is offered in the cycle it arrives, and the round-robin pointer jumps to a lane whose head has waited eight cycles.
-The workload then gives 128.00 on seeds 1, 2 and 5, and 127.99, 127.97 and 127.93 on seeds 3, 4 and 6, with 6 stall episodes in six seeds where there were 163.
+On the RTL that this plan describes, the workload gives 128.00 pixels per cycle on seeds 1, 2, 4 and 6 and 127.98 on seeds 3 and 5 (run record *Grant phase alignment*, section *Current RTL*).
 
 Clocks and modes
 ----------------

@@ -64,3 +64,34 @@ Oldest-first arbitration might remove the last episodes, but it puts an age comp
 The top was synthesized (37,881 cells) and placed again on this RTL with the routed lane's views.
 Detailed placement reads -29.8 ps (TNS -154 ps) in the flow's constraints with ideal clocks, against -31.1 ps before the change, at 52% utilization on a die of 614.304 x 311.040 um.
 The worst endpoints are the grant's entry registers (``u_grant/entry_way[42]``), fed from the lookup pipeline's compare stage.
+
+Current RTL
+-----------
+
+The RTL of commit 3cf1031 (the grant above, and the changes after freeze that the plan lists) was run on the sustained workload over seeds 1 to 6, with the bench executable that sign-off's bench check built for the run ``signoff run signoff/bsm_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_rtl25``, from the project's root:
+
+.. code-block:: text
+
+   prlimit --core=0 --stack=1000000000 build/signoff/top_rtl25/bench/obj/bench \
+       +verilator+seed+1 +test=workload +seed=N +period_ns=0.8889
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - random resident tiles, pixels per cycle
+   * - 1
+     - 128.00
+   * - 2
+     - 128.00
+   * - 3
+     - 127.98
+   * - 4
+     - 128.00
+   * - 5
+     - 127.98
+   * - 6
+     - 128.00
+
+One position over eight channels gives 128.00 on every seed, and every run ends in BENCH PASS with 0 errors.
+Stall episodes were not counted on this RTL, so the causes of the two misses are not known.

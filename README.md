@@ -60,7 +60,7 @@ Open items:
 - Top hold: -37.3 ps at FF in the flow's final report before any ECO round. The rounds before took it to -11.1 ps, on scan links (runs/top_eco_full_reroute.rst).
 - Top electrical, power grid and clock slew, before any ECO round: one hold buffer drives 25.2 fF against 23.04 fF, 159 pins exceed the slew limit at SS, static IR drop on VDD reaches 2.02% against 2% at a core-clock delay buffer in the band's middle, clock slew reaches 185.9 ps at TT against 60 ps at scan lockup latches (45 pins), and core_clk port-register skew 83.7 ps against 44.4 ps. The ECO rounds of the top before met clock slew and left 9 slew pins and 54.2 ps of port skew; the IR hot spot was not examined.
 - Clock tree: flat over both levels at SS on this top's final netlists, before any ECO round, insertion reaches 721.1 ps (limit 595), the latest clock pin being the lockup latch scan_lockup_6_10, core-register skew 184.5 ps (limit 100; 116.0 ps at FF), and cfg_clk insertion 439.5 ps (limit 420), which the tops before met (418.6 ps). The routed top of the machine before read 672.5 and 132.9 ps before its ECO rounds (runs/top_rebuild_leaf_lane.rst). The tree of this top was not traced further.
-- Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.98 on seeds 3 and 5 of six. The stalls of the earlier RTL were bank-window waits (runs/grant_phase.rst); these two were not traced.
+- Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.98 on seeds 3 and 5 of six (runs/grant_phase.rst, Current RTL). The stalls behind the two misses were not traced.
 - The tag pipeline may still drop a holder's compare while another engine's miss in the same set parks or allocates. Each such drop waits on an outside event (an entry freed, a read ended, a fill ended), so it is not the livelock that was mended, but no bound on it under sustained same-set traffic has been shown. The proof of the mend covers a model of the tag pipeline with an abstract miss table and two engines only.
 - `make cfg-reset-split` runs in Icarus, which applies no timing checks and models no metastability, on a cut of the cfg slave without placement or clock skew, at SS delays only.
 - The lane's tree reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The rebuilt lane's setup (+2.6 ps) and hold (+1.1 ps) are thin (build/signoff/bsm_lane, commit f70395f).
