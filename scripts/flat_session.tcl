@@ -110,7 +110,54 @@ figure partially_annotated_drivers $partial
 # An estimate has no clock tree, so its slack is taken with ideal clocks, as
 # the flow reports placement.
 set ::clock_tree_built [expr {!$estimate}]
-read_sdc constraints/bsm_top.$mode.sdc
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read (sign-off's sdc.tcl). In the
+# top's own session the lanes and SRAMs are macros and none of their
+# registers count; flat, every lane register would come into the mean, which
+# lies later there, and every search port path read about 52 ps worse than at
+# sign-off for that reason alone (runs/top_rtl25.rst). While the constraints
+# are read, the register list therefore leaves out the lanes' registers and
+# the SRAMs, so that the ports count from the same reference as at sign-off.
+set lane_prefixes {}
+foreach lane $lanes {
+  lappend lane_prefixes "[get_full_name $lane]/"
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers { args } {
+  global lane_prefixes
+  set kept {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach prefix $lane_prefixes {
+      if { [string first $prefix $name] == 0 } {
+        set inside 1
+        break
+      }
+    }
+    if { $inside } {
+      continue
+    }
+    set instance [expr {[catch {$object instance} cell] ? $object : $cell}]
+    if { [string match fakeram* [get_property $instance ref_name]] } {
+      continue
+    }
+    lappend kept $object
+  }
+  return $kept
+}
+set sdc_failed [catch {read_sdc constraints/bsm_top.$mode.sdc} message options]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if { $sdc_failed } {
+  return -options $options $message
+}
+if { [array exists ::clock_arrival::chosen] } {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    figure port_reference_$clock $pin
+  }
+}
 
 # SLACK
 set report [open $report_path w]

@@ -657,6 +657,57 @@ foreach {name master} $sizes {
 }
 puts [format "eco: %d cells sized up, worst hold at FF %.2f ps" [expr {[llength $sizes] / 2}] [worst_slack min]]
 
+# CFG CLOCK TREE
+# On the top routed for the RTL of commit 3cf1031, cfg_clk reached its
+# latest register 439.5 ps after the PLL pin at SS (limit 420 ps), with 11
+# leaf nets' registers over 380 ps (runs/top_rtl25.rst). Every buffer and
+# inverter of the cfg_clk tree, from the clock's test mux down to the leaves,
+# takes the fastest threshold voltage, which brings the whole tree earlier;
+# the clock splits below shorten its two longest leaf wires. The hold that
+# this costs on paths from cfg_clk registers is repaired by the hold step
+# below, which reads the timing after it.
+set cfg_tree_swaps 0
+set cfg_mux [get_cells -quiet u_clocking/u_cfg_tmux/u_ao]
+if { [llength $cfg_mux] != 1 } {
+  error "cfg_clk's test mux u_clocking/u_cfg_tmux/u_ao is not in $level"
+}
+set cfg_nets [list [[[sta::sta_to_db_inst $cfg_mux] findITerm Y] getNet]]
+set cfg_seen {}
+while { [llength $cfg_nets] > 0 } {
+  set net [lindex $cfg_nets 0]
+  set cfg_nets [lrange $cfg_nets 1 end]
+  if { [dict exists $cfg_seen [$net getName]] } {
+    continue
+  }
+  dict set cfg_seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { ![regexp {^((?:CK)?(?:BUF|INV)[^_]*)_ASAP7_75t_([A-Z]+)$} $master_name -> base flavour] } {
+      continue
+    }
+    if { $flavour ne [lindex $vt_tags end] } {
+      set cell [cell_by_name [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[lindex $vt_tags end]] 0]
+      lappend vt_swapped $inst
+      incr cfg_tree_swaps
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend cfg_nets [$output getNet]
+      }
+    }
+  }
+}
+if { $cfg_tree_swaps == 0 } {
+  error "no cfg_clk tree buffer found behind u_clocking/u_cfg_tmux/u_ao"
+}
+puts [format "eco: %d cfg_clk tree cells swapped to the fastest threshold voltage, %d nets, worst hold at FF %.2f ps" \
+  $cfg_tree_swaps [dict size $cfg_seen] [worst_slack min]]
+
 set moved_drivers {}
 
 # Every cell in place is locked, so that legalization moves only the new cells.
@@ -838,6 +889,27 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
                 -slack_max $hold_select] {
   dict set endpoints [get_full_name [get_property $path endpoint]] 1
 }
+
+# LANE INPUTS
+# Timed flat over both levels, hold at the lanes' inputs read up to 8.3 ps
+# worse at FF than in the top's own session on the lanes' timing views (the
+# crossbar's data into lane 1, runs/top_rtl25.rst). The cause was not traced;
+# a likely part is that the views fold the lane's clock latency into the hold
+# check, which takes no derate. A lane input pin is therefore selected and
+# aimed lane_hold_margin ps higher.
+set lane_hold_margin 10.0
+set lane_inputs {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max [expr {$hold_select + $lane_hold_margin}]] {
+  set pin [get_property $path endpoint]
+  # An output port has no cell.
+  if { ![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1
+       && [get_property $cell ref_name] eq "bsm_lane" } {
+    dict set endpoints [get_full_name $pin] 1
+    dict set lane_inputs [get_full_name $pin] 1
+  }
+}
+puts "eco: [dict size $lane_inputs] lane input pins under [expr {$hold_select + $lane_hold_margin}] ps of hold slack at FF"
 dict for {pin_name slack} $hold_slow {
   dict set endpoints $pin_name 1
 }
@@ -870,6 +942,9 @@ foreach pin_name [dict keys $endpoints] {
     set setup_before [dict get $setup $pin_name]
   }
   set need [expr {$hold_aim - $hold_before}]
+  if { [dict exists $lane_inputs $pin_name] } {
+    set need [expr {$hold_aim + $lane_hold_margin - $hold_before}]
+  }
   if { [dict exists $hold_slow $pin_name] } {
     set need [expr {max($need, ($hold_aim - [dict get $hold_slow $pin_name]) / $hold_ratio)}]
   }
