@@ -657,6 +657,33 @@ foreach {name master} $sizes {
 }
 puts [format "eco: %d cells sized up, worst hold at FF %.2f ps" [expr {[llength $sizes] / 2}] [worst_slack min]]
 
+# IR HOT SPOT
+# Sign-off's static drop on VDD of the top routed for the RTL of commit
+# 3cf1031 was 2.02% (limit 2%) on a few um of one M1 rail at (271.0, 164.4)
+# um, at delaybuf_49_core_clk, a BUFx16f of the core clock's delay chain that
+# drives 9.7 fF, beside the clock gate of lane 3 (2.01%); 1.94% was read 2 um
+# away (runs/top_rtl25.rst). The buffer becomes a BUFx12f, which draws less
+# current on every clock edge for about 2 ps more delay on the register
+# tree's common path.
+set ir_sizes {delaybuf_49_core_clk BUFx12f_ASAP7_75t_L}
+foreach {name master} $ir_sizes {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "IR hot spot cell $name is not in $level"
+  }
+  set box [$inst getBBox]
+  lappend vacated [list [$box yMin] [$box xMin] [$box xMax]]
+  replace_cell [cell_by_name $name] [lindex [get_lib_cells */$master] 0]
+  lappend swapped $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts [format "eco: %d cells at the IR hot spot sized down, worst hold at FF %.2f ps" [expr {[llength $ir_sizes] / 2}] [worst_slack min]]
+
 # CFG CLOCK TREE
 # On the top routed for the RTL of commit 3cf1031, cfg_clk reached its
 # latest register 439.5 ps after the PLL pin at SS (limit 420 ps), with 11
