@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before design work began, and a s
 Each row gives the failing case that was shown, its severity, the fix now in the plan or the specification, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 A row whose test does not exist yet says so.
+Figures for the top are read on the top synthesized from the RTL of commit 3cf1031, routed and taken through the flow's two default ECO rounds (``TOP_ECO=hold2``, flow scripts of commit d178340).
 
 First review
 ------------
@@ -102,12 +103,12 @@ First review
      - Clock insertion missed 595 ps once the mux chain and the 5% late derate were counted.
      - serious
      - A derated budget of 130 + 225 + 30 + 165 ps, SLVT allowed in the mux chain and trunk, an ICGx8DC-class root gate and a pre-placed lane spine.
-     - Constraint graph script (budgets); the top's first tree put the registers about 720 ps after the PLL pin, so this row is open (runs/top_clock_tree.rst). The lane's spine could not be built (runs/lane_clock_tree.rst). Flat on the final netlists of the fe49345 top the latest register is at 784.7 ps at SS (runs/top_rebuild.rst), so the row stays open under C1
+     - Constraint graph script (budgets). The lane's spine could not be built (runs/lane_clock_tree.rst). Flat at SS the latest clock pin, the lockup latch scan_lockup_6_10, is 722.5 ps after the PLL pin (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). The row is open and followed under C1.
    * - B2
      - The divider flop is an early core register, 470 ps ahead of the lanes.
      - moderate
      - No change. It is a clock generator and left out of the skew population. cfg registers sit at least 75 ps ahead of the core registers they exchange data with, with hold padding.
-     - Constraint graph script; the first top tree made the divider a sink of the core tree and put cfg_clk at 1,294 ps (runs/top_clock_tree.rst), so this row is open. Flat on the final netlists of the fe49345 top, cfg_clk insertion is 491.8 ps at SS (runs/top_rebuild.rst), open under C3
+     - Constraint graph script. Flat at SS the cfg_clk insertion is 421.9 ps (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). The row is open and followed under C3.
    * - B3
      - The lane area per instance was too low, so the lane row did not fit the die.
      - moderate
@@ -117,7 +118,7 @@ First review
      - A 1.5%/1.5% IR-drop split gave the top too little.
      - moderate
      - 1.0% in the lane and 2.0% at the top, an M8/M9 mesh at the top with stated sources.
-     - signoff ir: lane 0.25% (runs/lane_signoff.rst), top 1.76% on VDD and 1.53% on VSS (runs/top_rebuild.rst)
+     - signoff ir: lane 0.25% (build/signoff/bsm_lane, commit f70395f), top 1.94% on VDD and 1.71% on VSS (sign-off groups build/signoff/top_eco2_quick at commit 674449b, runs/top_rtl25_eco.rst), both within the top's 2.0%, after the second ECO round resized the core clock's delay buffer at the former hot spot; closed.
 
 Second review
 -------------
@@ -173,7 +174,7 @@ These cases were found by reading the first routed databases and their sign-off 
      - One TritonCTS tree over the 600 um band gave its ends long, late branches: flat at SS the latest register is 784.7 ps from the PLL pin and core-register skew 194.7 ps.
      - serious
      - A scripted trunk with matched taps under each lane and at the centre, local trees below each tap, and a budget per segment in the plan. It is built by ``TOP_TREE=top_taps``. Routed, it read 908.0 ps flat insertion and 276.7 ps skew at SS, because one crossbar gate's clock pin has 613 ps of slew, so it is not adopted.
-     - runs/top_clock_taps.rst (flat at the tree stage: insertion 746.9 ps against 796.4 ps, skew 298.5 ps against 316.2 ps); ``make -C flow top-tree-segments``; flat on the third ECO round's final netlists, insertion 765.6 ps and core-register skew 187.1 ps at SS (``make flat-timing``, runs/top_eco_round3.rst); open Rebuilt on the leaf-buffer lane with its first ECO round, flat at SS: insertion 733.6 ps, core-register skew 145.7 ps (``make flat-timing`` on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: insertion 672.5 ps and skew 132.9 ps at SS, 468.6 and 107.5 ps at FF (build/signoff/bsm_top and ``make flat-timing`` on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: 673.6 and 134.1 ps at SS after the first; 799.0 ps insertion and 245.8 ps skew at SS (527.7 and 157.9 ps at FF) after the second, whose useful skew delays the latest registers, u_queue3/read_pointer[0], for setup (``make flat-timing`` on the second ECO round's top, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
+     - runs/top_clock_taps.rst and ``make -C flow top-tree-segments`` for the trunk. Flat at SS the insertion is 722.5 ps, latest at the lockup latch scan_lockup_6_10, and core-register skew is 182.4 ps at SS and 121.2 ps at FF against 100 ps (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). Open.
    * - C2
      - The lane's tree takes 235 to 272 ps from its pin against 165 ps planned, so the lane alone uses half of the 595 ps insertion limit.
      - serious
@@ -183,28 +184,28 @@ These cases were found by reading the first routed databases and their sign-off 
      - cfg_clk reaches its registers at 491.8 ps (limit 420 ps), and the divider sat on the trunk's first buffer.
      - moderate
      - The divider group sits at the trunk's root buffer, and the cfg registers get leaf buffers below their root.
-     - runs/top_clock_taps.rst (424.8 ps flat at the tree stage, against 488.4 ps); 471.6 ps flat at SS on the third ECO round's final netlists (runs/top_eco_round3.rst); open On the rebuilt top after its first ECO round, 449.8 ps at SS and 300.1 ps at FF (flat timing on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: 418.3 ps at SS and 281.6 ps at FF, within the limit (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); met on that database, to be read again after its ECO rounds. After this machine's top's first two ECO rounds: 418.9 ps at SS after the first, 418.6 ps at SS and 281.9 ps at FF after the second, within the limit (``make flat-timing``, runs/top_eco_full_reroute.rst); met on this database.
+     - runs/top_clock_taps.rst. Flat at SS the cfg_clk insertion is 421.9 ps against 420 ps. The latest register, u_cfg/epoch_copy[49][0], sits behind a clock split buffer (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). Open.
    * - C4
      - SRAM clock pins hung on register leaf nets added their load to those leaves: clock slew 137.9 ps (limit 60 ps) and port-register skew 60.7 ps in u_queue3.
      - moderate
      - Each SRAM has a clock driver of its own beside its pin in the default tree (SRAM clock slew at FF from 323 ps to at most 22 ps at global route). Moving the drivers up the tree to clock the SRAMs at the mean register arrival lost 31 ps of setup and was not kept; banks at the band's ends still arrive 140 to 250 ps after the mean at SS.
-     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst; routed and read by sign-off's timing groups (build/signoff/bsm_top_routed, runs/top_hold_eco.rst): clock slew 145.9 ps at TT on 68 pins (crossbar lane 1 data registers), port-register skew 74.2 ps in u_queue3. Causes read on the ECO'd top (runs/top_eco_swaps.rst): the level-4 buffers of crossbar lane 1's gated data tree sit up to 120 um from tight groups of their registers, and u_queue3's port registers hang on a leaf fed through a repair buffer over a long wire; the ECO keeps clock wires, so neither is mended. The SRAM clock drivers far from a rail via moved beside one in the ECO stage (IR drop, figure in the README); open The second ECO round gives each clock net with a register pin over 55 ps of slew at SS buffers at the centres of its far registers (25 buffers on 16 nets, runs/top_eco_round2.rst); sign-off then reads clock slew 48.5 ps at TT, passing in every mode (146.2 ps before), and port-register skew 71.9 ps in u_queue3, still open (build/signoff/bsm_top_eco3). The third round gives late port registers buffers of their own fed ahead of their leaf buffers (12 registers on four leaves), but keeps u_queue3/write_pointer[1] and three more, whose data have 8.3 ps of setup: port-register skew 78.9 ps at SS (build/signoff/bsm_top, runs/top_eco_round3.rst); open. On the rebuilt top after its first ECO round, without the later rounds' clock splits and port register clocks: clock slew 159.2 ps at TT on 94 pins (crossbar lane 7) and port-register skew 59.0 ps in u_queue0 (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: clock slew 276.7 ps at TT on 97 pins (the R FIFO's entry data registers) and port-register skew 49.2 ps in u_queue5 (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds, which route every signal net again: clock slew passes in every mode (the second round's 25 clock split buffers), and port-register skew reads 54.2 ps at SS in u_queue5 (65 of 897 over) (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); the third round's port register clocks were not run on it; open.
+     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst. Clock slew passes in every mode, worst 40.9 ps, after the second ECO round's 25 clock split buffers, so that part is closed. Port-register skew on core_clk is 97.7 ps at SS against 44.4 ps, worst at u_clocking/u_core_rst_sync/rst_n_out, and 299 of 897 port registers are over. The search queues' entry registers are port registers, and the tree clocks queues 0 and 1 about 60 ps before the mean and queues 3 and 4 about 70 ps after it (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). The third ECO round (``TOP_ECO=hold3``), which gives late port registers clock buffers of their own, is not the default and was not run on this top. Port-register skew is open.
    * - C5
      - Setup -132.8 ps in func_hi, with a 99 ps hold buffer on the worst launch, and 35 ps lost from global to detailed route.
      - serious
      - Parasitic estimates fitted to the extraction (not sourced by the flow yet); the tap tree takes most hold buffers away. The top's ECO stage makes the hold cells on failing setup paths plain buffers and gives their endpoints delay cells of their own (``TOP_ECO=hold``). After freeze, an input register on the AXI4 R channel takes m_axi_rid and the other R inputs off the read FIFO's entry gates (doc/plan.rst, Changes after freeze); the context SRAM's read path is not pipelined.
-     - runs/rc_fit.rst, runs/top_clock_taps.rst, runs/top_hold_eco.rst (routed top before its ECO: -117.6 ps func_hi on 430 endpoints, -23.6 ps func_lo, worst from the context SRAM, clocked 108 ps after the registers that capture its read data); runs/top_eco_swaps.rst: the ECO stage also swaps every data cell on paths under 5 ps of setup to its SLVT twin (838 cells), and sign-off reads -101.2 ps on 199 endpoints in func_hi (was -117.5 on 420) and -28.1 ps in func_lo (build/signoff/bsm_top_eco2). The context SRAM misses setup both into it (-57 ps) and out of it (-85 ps), so no clock offset mends it; open The second ECO round delays the clocks of registers whose data misses setup where the paths after them have room (66 buffers on 22 leaf nets) and sizes up cells on failing paths: sign-off's groups read -62.8 ps on 124 endpoints, TNS -2.4 ns (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst), now led by the miss table's clock gates, the grant and the context SRAM's address. The third round adds useful skew for clock gates with their registers and a second grouping; no gate had room, and sign-off's whole run reads -65.8 ps on 89 endpoints, TNS -1.86 ns (build/signoff/bsm_top, runs/top_eco_round3.rst). The gates' enables launch from a leaf behind about 70 ps of level-4 wire, clocked 274 ps after the gates at SS, and the same leaf clocks grant registers that miss on the context SRAM's read data; open. With the R channel register, the rebuilt top meets func_lo setup at SS in sign-off after its first ECO round, so the func_lo part is closed; func_hi reads -158.0 ps on 433 endpoints, from the tag pipeline's compare registers to the request queues' read pointers, whose launch is clocked 93 ps after the capture (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: func_hi -172.8 ps on 495 endpoints on the same paths, func_lo met (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: func_hi -132.8 ps after the first, -76.6 ps on 146 endpoints (TNS -2.93 ns) after the second, all launched by u_tag_pipeline/compare_channel[1]; func_lo met (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
+     - runs/rc_fit.rst, runs/top_hold_eco.rst. Setup in func_hi at SS is -34.2 ps on 13 of 20,777 endpoints (TNS -0.11 ns). The worst path runs from srch0_req_valid into the cloned queue clock gate clone_1_u_queue0/g_entry[0].u_gate/u_icg, because the queues' gates are clocked early. Next come the tag pipeline's compare-to-pop paths into u_queue4/read_pointer and the grant, which a registered pop would remove, but that would be another RTL change after freeze. In func_lo setup is met with +28.4 ps at SS (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). The func_lo part is closed and the func_hi part is open.
    * - C6
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.
      - serious
      - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gives +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells, now the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
-     - runs/top_clock_taps.rst, runs/lane_hold_eco.rst, runs/top_sram_clocks.rst, runs/top_hold_eco.rst (routed top before its ECO: -63.5 ps at FF on 929 endpoints, -70.1 ps at SS on 10; with the top's ECO stage, now the default: met at SS and TT, -21.3 ps at FF on 20 SRAM pins of banks 6 and 7, -0.5 ps on one bit in scan_shift, build/signoff/bsm_top_eco); with the threshold voltage swaps and SRAM clock driver moves in the same stage: -1.9 ps at FF on 8 endpoints, scan_shift met (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst; the bank write-data pins share one net per bit across the eight banks, whose rerouting moves their hold after the stage has read it); lane closed, top open After the second ECO round FF hold reads -8.2 ps on 112 endpoints (crossbar pins into lanes 4 to 6 and the AR FIFO, read met by the editing session before routing) and SS -0.3 ps on one synchronizer (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). The third round aims its delay cells at 10 ps (15 ps where setup has over 250 ps), since routing the second round clocked lanes 4 to 6 about 9 ps later at FF: -8.7 ps at FF on 10 endpoints, SS and TT met (build/signoff/bsm_top, runs/top_eco_round3.rst). A fourth round, not the default, reads -0.8 ps on the tag SRAM's addr_in[6] alone, whose setup leaves no room for a delay cell (build/signoff/bsm_top_eco5); open. On the rebuilt top after its first ECO round (751 delay cells): -6.2 ps at FF on 42 endpoints, crossbar data into lane 5; SS and TT met; flat FF hold -17.8 ps (sign-off and flat timing on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: -45.3 ps at FF on 870 endpoints, -25.3 ps at SS on 37 (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: FF hold -15.1 ps after the first; -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39, -4.3 ps at TT on 4 after the second, scan links, the worst captured through one of the round's clock split buffers (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
+     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top reads -10.3 ps at FF on 45 endpoints, the crossbar's data into lane 1 (u_crossbar/g_lane[1].data_q into u_lane1), and -9.4 ps at SS and -8.7 ps at TT on 17 endpoints (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). These 17 are scan links between entries of the AXI4 R FIFO (u_fill/u_r_fifo), whose entry clocks lie 83 ps apart, and the second ECO round's hold step reads FF only. Flat FF hold is -12.5 ps (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). The top part is open.
    * - C7
      - 987 ps of slew at the fab test mux input and 716 ps at the test enables of gates that the tree builder cloned.
      - moderate
      - scan_clk is buffered every 80 um to the fab test mux, and with the tree builder only above the gates no gate is cloned.
        In the default tree, repair_design now runs with the test pins free, which it skipped under case analysis (slew misses at global route from 174 pins to 42, worst 497 ps on bank read data).
-     - runs/top_clock_taps.rst (no clone in taps 3), runs/top_sram_clocks.rst; routed, sign-off reads 140 pins over 320 ps at SS, worst 441.6 ps (build/signoff/bsm_top_routed, runs/top_hold_eco.rst); 146 at SS, worst 442.5 ps, after the ECO with threshold voltage swaps (build/signoff/bsm_top_eco2, runs/top_eco_swaps.rst); open The second ECO round sizes up the 284 drivers of pins over 300 ps at SS: 17 pins over 320 ps at SS, 11 at TT, 22 at FF (build/signoff/bsm_top_eco3, runs/top_eco_round2.rst). After the third round: 15 at SS, 11 at TT, 22 at FF (build/signoff/bsm_top, runs/top_eco_round3.rst); open. On the rebuilt top after its first ECO round, without the later rounds' sizing: 185 pins at SS, 49 at TT, 63 at FF, worst 453 ps at a hold cell's output (sign-off on the lost first-round top, runs/top_rebuild_leaf_lane.rst); open. Rebuilt on this machine and routed without an ECO round: 205 pins at SS, 41 at TT, 61 at FF (build/signoff/bsm_top and the project's checks on the top of 8317477, routed without an ECO round, runs/top_rebuild_leaf_lane.rst); open. After this machine's top's first two ECO rounds: 9 pins at SS (worst 337.7 ps), 6 at TT and 6 at FF, after the second round sized 323 cells (build/signoff/bsm_top on the second ECO round's database, flow of f3caf40, runs/top_eco_full_reroute.rst); open.
+     - runs/top_clock_taps.rst, runs/top_sram_clocks.rst. Sign-off reads 14 pins over 320 ps at SS, 8 at TT and 7 at FF. The worst, u_bank6/bus_data[37]/D at 506.0 ps at SS, is a single load about 190 um from its BUFx24 driver, where the wire's resistance sets the slew (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). Open.
    * - C8
      - The pending row for the targets file listed no miss.
      - minor
