@@ -12,16 +12,20 @@ These notes give what chip integration needs to place, clock, power and test the
 Release
 -------
 
-These notes describe the databases built on the machine of 2026-12-26 with the default flow: the lane of commit 8317477 with leaf buffers under its row gates and its hold ECO stage, and the top of the flow of commit f3caf40 with its ``top_tree`` clock distribution and two ECO rounds on its routed database (``TOP_ECO=hold2``, the default).
-The views in ``views/`` were made from these databases.
-The block is not signed off. The top's whole sign-off run on them ends in SIGNOFF FAIL: slack and electrical are open on the rows of ``signoff/pending``, and clocks and drc fail (Open items). The lane's run ends in SIGNOFF PASS, but the top's drc check finds an error inside the lane's layout.
+These notes describe the databases whose views are committed in ``views/`` (commit 674449b):
 
-Every figure names its run. The sign-off figures and the clock figures come from these runs on these databases:
+* the lane, rebuilt with its hold ECO stage and the V1 corner repair (*Lane V1 corner repair*, views of commit f70395f);
+* the top, built from synthesis on the RTL of commit 3cf1031, which carries the four changes after freeze, then routed and taken through the flow's default two ECO rounds (``TOP_ECO=hold2``) with the flow scripts of commit d178340 (*Top on the RTL with the three latest changes after freeze*, *Top ECO rounds on the RTL of commit 3cf1031*).
 
-* the top's whole sign-off run (``build/signoff/bsm_top``, scripts of commit 679f95e) and the project's own scripts on the same final netlists (``make flat-timing``, ``make idle-power``, ``make scan-shift``, ``make clock-switch``), recorded in *Top ECO, third and fourth rounds*,
-* the lane's sign-off run, recorded in *Sign-off run of the routed lane* and *Hold fixes on the routed lane*.
+The block is not signed off.
+The lane's whole sign-off run with ``--record`` at commit f70395f ends in SIGNOFF PASS with 28 checks (``build/signoff/bsm_lane``).
+The top's whole sign-off run with ``--record`` at commit e5a949a (``build/signoff/bsm_top``) ends in SIGNOFF OPEN.
+Its 27 passing checks include drc on 397 of the die's 1,984 windows, lvs, routing, ir, crossings (13 of 13), power and rebuilt, and slack, clocks and electrical are open on the rows of ``signoff/pending`` (Open items).
+The lane's run is part of *Lane V1 corner repair*, and the top's is recorded in *Top ECO rounds on the RTL of commit 3cf1031*, section Whole run.
 
-Figures that name the rebuilt top (scripts of commit fe49345, *Top rebuilt with the dense grid and the renamed synthesis*) or another earlier run were not measured again on these databases.
+The figures below come from these runs and from the project's own scripts on the final netlists of both levels (``make flat-timing`` in ``build/flat_eco2``, ``make scan-shift``, ``make final-floorplan-check``, ``make idle-power``, ``make views-check``, ``make clock-switch``), unless a figure names another run.
+All but ``make clock-switch`` are recorded in *Top ECO rounds on the RTL of commit 3cf1031*, section Sign-off and the project's checks.
+The flow also holds a top clock tree from matched taps (``TOP_TREE=top_taps``) and a third and fourth ECO round (``TOP_ECO=hold3``, ``hold4``), and neither is in these databases.
 
 Outline and pins
 ----------------
@@ -129,79 +133,81 @@ Insertion delays
 
 The clock arrivals change with every routed top, so they stand together in this one table, with those that no run has measured.
 
-.. list-table:: Clock arrivals; flat rows on the final netlists of the top after its second ECO round on the machine of 2026-12-26 (flow of commit f3caf40), Liberty rows read from the views of commit fe49345 and not read again from the present views
+.. list-table:: Clock arrivals on the hand-off databases
    :header-rows: 1
 
    * - figure
      - SS
      - FF
      - limit
-     - run
-   * - latest core register after the selected PLL pin, flat over the top and eight lanes
-     - 799.0 ps
-     - 527.7 ps
+     - source
+   * - latest core clock pin after the selected PLL pin, flat over the top and eight lanes
+     - 722.5 ps from pll_hi_clk, 722.1 ps from pll_lo_clk
+     - 483.7 ps, 484.0 ps
      - 595 ps
-     - second ECO round's top (``make flat-timing``, runs/top_eco_full_reroute.rst)
-   * - core-register skew over every lane and the top
-     - 245.8 ps
-     - 157.9 ps
+     - ``make flat-timing``
+   * - core-register skew over every lane and the top, flat
+     - 182.4 ps
+     - 121.2 ps
      - 100 ps
-     - second ECO round's top (``make flat-timing``, runs/top_eco_full_reroute.rst)
-   * - latest cfg_clk register after the PLL pin
-     - 418.6 ps
-     - 281.9 ps
+     - ``make flat-timing``
+   * - latest cfg_clk register after the PLL pin, flat
+     - 421.9 ps
+     - 282.2 ps
      - 420 ps
-     - second ECO round's top (``make flat-timing``, runs/top_eco_full_reroute.rst)
-   * - pll_hi_clk to the earliest and latest register, top Liberty (func_hi, rising)
-     - 53.2 to 783.9 ps
-     - 33.0 to 565.5 ps
+     - ``make flat-timing``
+   * - mean arrival from which sign-off measures port-register skew, func_hi, for core_clk, cfg_clk and fab_clk
+     - 541.8, 337.4 and 435.4 ps
+     - 369.6, 224.0 and 280.2 ps
      - none
-     - ``make views`` (*Hand-off views from the final databases*)
+     - top's sign-off run, clocks check
+   * - pll_hi_clk to the earliest and latest register, top Liberty (rising)
+     - 53.3 to 646.7 ps
+     - 33.0 to 335.1 ps
+     - none
+     - ``views/bsm_top_slow.lib``, ``views/bsm_top_fast.lib``
    * - fab_clk to its registers, top Liberty (rising)
-     - 381.3 to 456.5 ps
-     - 260.7 to 316.0 ps
+     - 374.4 to 542.5 ps
+     - 248.7 to 361.0 ps
      - none
-     - ``make views``
-   * - lane clock pin to the lane's registers
-     - 223.6 ps latency, 30.0 ps skew
-     - 145.8 ps latest (rising), lane Liberty
+     - the same
+   * - lane clock pin to the lane's registers, lane Liberty (rising)
+     - 115.5 to 175.2 ps
+     - 82.8 to 119.0 ps
      - none
-     - lane's sign-off run, and ``make views`` at FF
-   * - mean core-register arrival after the PLL pin
-     - about 687 ps (estimate)
-     - not measured
-     - none
-     - *Lane clock tree study*, section For the top
+     - ``views/bsm_lane_slow.lib``, ``views/bsm_lane_fast.lib``
    * - core_clk_out and cfg_clk_out at their pins after the PLL pin
      - not measured
      - not measured
      - none
      - none
 
-``make flat-timing`` times func_hi from pll_hi_clk and func_lo from pll_lo_clk, and its record gives one figure per corner for the two pins, so the figure of each pin alone is not recorded.
-The PLL pins are 0.25 um apart, and the top's Liberty gives 53.2 ps from pll_hi_clk and 53.4 ps from pll_lo_clk to the mux synchronizers at SS.
-The Liberty's latest figure at FF is 14 ps above the flat run's, and no record explains the difference.
+``make flat-timing`` times func_hi from pll_hi_clk and func_lo from pll_lo_clk.
+The PLL pins are 0.25 um apart, and the top's Liberty gives 53.3 ps from pll_hi_clk and 53.6 ps from pll_lo_clk to the mux synchronizers at SS.
+The latest flat clock pin is the scan lockup latch ``scan_lockup_6_10`` at SS and a register of lane 4 at FF.
+At SS the top Liberty's latest figure lies 75.8 ps below the flat one, and the difference was not traced.
 The top's Liberty models func_hi only, so it holds no insertion from pll_lo_clk to the core registers.
-The mean of 687 ps is an estimate from the lane pins' arrival (about 489 ps) and the lane's own mean insertion (198.5 ps), to which the top balances its own registers.
+Clock slew in the top is at most 40.9 ps (at TT, limit 60 ps) in the top's sign-off run.
 
 Balancing the search engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engines are clocked from core_clk_out, so they switch rate together with the block.
-The search ports are timed against core_clk, which core_clk_out forwards, and their delays count from the clock arrival at one top register, ``u_bank1/hold_data[102]``.
-The sign-off constraints take, at each corner, the register nearest the mean core-register arrival, and the hand-off SDC names this one because its arrivals come within 0.22 ps of those picks at SS and at FF (*Hand-off views from the final databases*, section Hand-off SDC).
-Each side of a search port then gets 40% of the core period, 355.6 ps in func_hi and 533.3 ps in func_lo, provided that the engine's registers are clocked at that same arrival.
+The search ports are timed against core_clk, which core_clk_out forwards, and their delays count from the clock arrival at one top register, ``u_queue6/g_entry[3].word_q[15]``.
+The sign-off constraints take, at each corner, the register nearest the mean core-register arrival.
+The hand-off SDC names this one because its arrivals come within 2.00 ps of those picks at SS and FF in func_hi, and within 1.86 ps in func_lo (header of ``views/bsm_top.func_hi.sdc`` and ``views/bsm_top.func_lo.sdc``).
+Each side of a search port then gets 40% of the core period, 355.6 ps in func_hi and 533.3 ps in func_lo, provided that the engine's registers are clocked at that same arrival, which is close to the core_clk mean in the table above.
 
 core_clk_out leaves the core root ahead of the block's tree, so the engine's tree from the core_clk_out pin must add the difference between the pin's arrival and the reference register's.
 An engine clocked earlier than the reference costs the block's outputs setup time and its inputs hold time by the difference, and an engine clocked later does the reverse.
-Neither arrival has been reported by a run. Both can be read with the hand-off SDC on the block's netlist and SPEF.
-The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and the second ECO round's database misses it by 204.0 ps at SS, partly because that round's useful skew delayed the latest registers (Open items).
-The block's port registers are themselves spread around the mean, by up to 54.2 ps at SS in the top's whole sign-off run on the second ECO round's database, against 44.4 ps allowed.
+No run has reported the arrival at the core_clk_out pin. It can be read with the hand-off SDC on the block's netlist and SPEF.
+The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and these databases miss it (Open items).
+The block's own core_clk port registers are also spread around the mean by more than sign-off allows (Open items).
 
 The AXI4-Lite ports, clk_sel_ack and the west control inputs count their delays from the arrival of cfg_clk at the cfg_clk_out pin, with 55% of the cfg_clk period on each side (977.8 ps in func_hi, 1,466.7 ps in func_lo).
 The AXI4-Lite master's own tree from the cfg_clk_out pin is therefore part of its share.
-The AXI4 ports count from the fab_clk arrival at ``u_clocking/u_fab_rst_sync/sync_stage1``, which is the sign-off constraints' own pick at SS and within 0.67 ps of their pick at FF, with 500 ps on each side.
-The fabric's AXI4 registers see that budget when they are clocked at the same arrival. The top's Liberty puts the block's fab_clk registers between 381 and 457 ps after the fab_clk pin at SS.
+The AXI4 ports count from the fab_clk arrival at ``u_fill/r_stage_data[10]``, which comes within 0.70 ps of the sign-off constraints' picks at SS and FF, with 500 ps on each side.
+The fabric's AXI4 registers see that budget when they are clocked at the same arrival, which is close to the fab_clk mean in the table above.
 
 Switching the rate
 ------------------
@@ -220,31 +226,25 @@ Once the mux has settled after power-up, no phase at its output is shorter than 
 clk_sel_ack follows the branch in effect through two synchronizer flops and a register on cfg_clk, so it changes within three cfg_clk cycles after the new clock starts. This count is from the RTL. No run reports the acknowledge time, and the testbench allows 500 ns.
 Stopping pll_lo_clk in func_hi is not specified and was not tested.
 
-The switch was checked in these runs:
+``make clock-switch`` checked the switch on the final netlists of both levels:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-     - run
-   * - testbench switch test on the final netlists, no delays, 20 switches
-     - pass, shortest phase 0.444 ns (limit 0.443 ns), 27,222 rows during the switches, 0 errors
-     - rebuilt top's scripts (``make clock-switch``)
-   * - the same test with clk_sel moved on and 1 ps either side of both edges of both PLLs, 80 switches a seed, most with AXI4 reads in flight and an AXI4-Lite write open
-     - pass on 3 seeds, shortest phase 0.444 ns, longest low phase 3.332 ns
-     - *Clock switch on the final netlists*, section Switch test
+   * - testbench switch test without cell delays, 88 clk_sel changes a seed on seeds 1 to 3, at 20 moments on and between the edges of both PLLs, 67 or 68 of them with AXI4 reads in flight and 74 or 75 with an AXI4-Lite write open
+     - pass on every seed, shortest phase 0.4440 ns at the mux output and the core root (limit 0.443 ns), longest low phase 3.321 ns, 0 bench errors
+   * - mux and test mux alone with SDF delays from the final database, 808 switches at each of three PLL offsets, at SS and FF
+     - pass, shortest phase at the mux output 0.4380 ns at SS (limit 0.4365 ns) and 0.4430 ns at FF (limit 0.4415 ns)
    * - static phases at the mux output, func_hi at SS
-     - 441.7 ps high, 430.9 ps low (limit 417.8 ps)
-     - *Clock switch on the final netlists*, section Static timing
+     - 441.5 ps high, 430.9 ps low (limit 417.8 ps)
+   * - register pulse width at SS and FF in both functional modes
+     - pass, least slack 327.3 ps
    * - synchronizer resolution time, stage 1 to stage 2 at SS
-     - at least 770 ps
-     - *Clock switch on the final netlists*, section Static timing
-   * - mux and test mux alone with SDF delays, 808 switches a run at SS and FF
-     - pass, no phase below the steady pll_hi phase
-     - *Clock switch on the final netlists*, section Delays
+     - 773.6 ps in the pll_hi branch, 1,204.8 ps in the pll_lo branch
 
-The last four rows come from runs on routed databases of RTL 377542e whose record does not name the top's database, so they are not tied to these databases for certain.
+The test and its limits are described in *Clock switch on the final netlists*.
 
 The constraints bound the route from the clk_sel pin to the synchronizers by 1,866.7 ps in func_hi and 2,355.5 ps in func_lo, without a hold check.
 
@@ -286,25 +286,23 @@ During scan shift the resets must be held inactive.
 Scan
 ----
 
-====================  =================================================================================================================
+====================  =========================================================================================================================================
 item                  value
-====================  =================================================================================================================
+====================  =========================================================================================================================================
 chains                16, scan_in[k] to scan_out[k]
 chain k               a segment of top flops below lane k/2, then that lane's chain k mod 2
 lane chains           3,798 flops (chain 0) and 3,475 flops (chain 1)
-scan flops on chains  66,562, so about 4,322 flops on even chains and 3,999 on odd ones
+chain lengths         4,338 flops on the even chains (4,339 on chain 10), 4,015 or 4,016 on the odd ones, 66,827 in all
 non-scan flops        the mux synchronizers, the cfg divider and the reset synchronizers
-lockup latches        at each change of clock root within a top segment and ahead of each lane's scan_in, on the launching side's clock
+lockup latches        27, one or two a chain, at each change of clock root within a top segment and ahead of each lane's scan_in, on the launching side's clock
 shift clock           scan_clk, 100 MHz, on every root through the test muxes
 scan_mode             1 puts scan_clk on the core, cfg and fab roots. 0 in functional use.
 scan_en               1 shifts the chains and turns every clock gate on. 0 in functional use.
 output polarity       each stage inverts (SDFHx1 has only QN), so a chain with an odd flop count inverts
-====================  =================================================================================================================
+====================  =========================================================================================================================================
 
-The scan flop count and a shift of every chain come from the rebuilt top's scripts (``make scan-shift``, 16 of 16 chains and 2 of 2 lane chains pass, every scan enable traced to scan_en).
-The lane chains are those of the lane's final netlist (*Scan shift on the placed netlists*, section Frozen RTL).
-The per-chain lengths and the lockup latch count of the rebuilt top were not printed, so the chain lengths above follow from the totals.
-At 100 MHz a chain of 4,322 flops loads in about 43.2 us.
+The chain lengths and latch counts come from ``make scan-shift`` on the final netlists of both levels, which shifts every chain (16 of 16 top chains and 2 of 2 lane chains pass) and traces every scan enable to scan_en.
+At 100 MHz the longest chain loads in about 43.4 us.
 
 Only shift is signed off, as the scan_shift mode with scan_mode and scan_en at 1.
 Its port delays are 55% of scan_clk (5.5 ns). Paths that cannot reach a chain while scan_en is 1, among them every output but scan_out, are left untimed (*Scan shift on the placed netlists*, section Scan enables and the shift-mode exceptions).
@@ -324,19 +322,19 @@ Power is at the typical corner (0.7 V) on the testbench's workload, in which all
      - run
    * - func_hi, workload
      - block total as the sign-off command counts it
-     - 153.0 mW
-     - top's sign-off run on the second ECO round's top of 2026-12-26
+     - 152.8 mW
+     - top's sign-off run
    * - func_hi, workload
      - standard cells of the top and eight lanes
-     - 112.1 mW
-     - second ECO round's top of 2026-12-26 (``make idle-power``)
+     - 112.2 mW
+     - ``make idle-power``
    * - func_hi, idle, both PLLs running
      - standard cells of the top and eight lanes
-     - 10.3 mW, 9.2% of full load (limit 15%)
-     - second ECO round's top of 2026-12-26 (``make idle-power``)
+     - 10.16 mW, 9.1% of full load (limit 15%)
+     - ``make idle-power``
    * - func_hi, workload
      - one lane
-     - 6.20 mW
+     - 6.01 mW
      - lane's sign-off run
    * - func_lo
      - any
@@ -373,11 +371,11 @@ The specification allows 3% static drop per rail and shares it between the level
      - run
    * - bsm_lane
      - 1.0%
-     - 0.25% (VSS)
+     - 0.25% VDD (1.76 mV), 0.25% VSS (1.75 mV)
      - lane's sign-off run
    * - bsm_top
      - 2.0%
-     - 1.76% VDD (12.3 mV), 1.53% VSS (10.7 mV)
+     - 1.94% VDD (13.6 mV), 1.71% VSS (12.0 mV)
      - top's sign-off run
 
 The sign-off command feeds each net at its M9 pins with an ideal supply, at the workload's power with the SRAM power above.
@@ -388,7 +386,7 @@ Views
 -----
 
 ``make views`` writes every view of both levels into ``build/views`` from the final databases under ``build/flow``, and ``make views-commit`` copies the small ones into ``views/``.
-The committed views were made from the top's final database after its second ECO round on the machine of 2026-12-26 (commit 6cfce9e) and the rebuilt lane's (commit 8317477), and the sign-off configurations compare them with a fresh build ([[rebuilt]] entries, which pass in the top's whole run on that database).
+The committed views were made from the databases of the Release section, and the sign-off configurations compare them with a fresh build ([[rebuilt]] entries, which pass 7 of 7 in the top's whole run).
 
 .. list-table::
    :header-rows: 1
@@ -422,13 +420,35 @@ The lane's abstract, Liberty and hand-off SDC are those the top was built and ch
 They serve an integrator who times the top's netlist with the lanes as blocks. The top's own views are enough to place the block.
 
 ``make views-check`` reads each hand-off SDC in OpenSTA with only the Liberty, netlist and SPEF, and compares it with the sign-off constraints on the final database at SS and FF.
-Clocks, port delays and every other constraint agree in all twelve level, mode and corner cases, and the worst slacks differ by 0.17 to 0.67 ps in 7 of them (*Hand-off views from the final databases*, section Comparison).
+On the committed views it fails. The worst setup slack differs in 10 of the 12 level, mode and corner cases, against the check's 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS
+     - FF
+   * - bsm_lane, each of func_hi, func_lo and scan_shift
+     - 0.22 ps
+     - 0.14 ps
+   * - bsm_top, func_hi
+     - 0.17 ps
+     - 2.00 ps
+   * - bsm_top, func_lo
+     - 0.34 ps
+     - 0.70 ps
+   * - bsm_top, scan_shift
+     - agrees
+     - agrees
+
+Hold agrees in all twelve cases.
+The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, and in the top that register lies up to 2.00 ps from sign-off's picks.
 
 Limitations
 -----------
 
 * The ten SRAMs are the kit's abstract fakeram7 macros. They have a typical Liberty only, which the constraints derate by 10% at every corner, and the kit has no layout for them (the platform allows their GDS cells to be empty). Every timing figure through an SRAM is an estimate on that model.
-* The top's Liberty models func_hi only. It has no arcs for the ports on cfg_clk (AXI4-Lite, clk_sel_ack, clk_sel, resets, scan), because cfg_clk is a divided clock inside the block. These ports are timed with the netlist, SPEF and hand-off SDC.
+* The top's Liberty models func_hi only. It has no arcs for the AXI4-Lite ports, clk_sel_ack and cfg_rst_n, because cfg_clk is a divided clock inside the block, nor for scan_in[0] to scan_in[2]. Its arcs for clk_sel, core_rst_n, fab_rst_n and the other scan ports are those of func_hi. These ports are timed with the netlist, SPEF and hand-off SDC.
 * The top's Liberty relates the arcs of core_clk_out and cfg_clk_out to those ports themselves, so it does not give their delay from the PLL pins.
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level are one file. Sign-off extracts its own SPEF with its via resistances.
 * The netlist with physical-only cells was not run through LVS, and no view was read by a tool other than OpenROAD and OpenSTA.
@@ -438,22 +458,14 @@ Limitations
 Open items
 ----------
 
-The items below stand in ``signoff/pending`` with their figures, and all but the last are among the README's open items.
+Each item below stands in ``signoff/pending`` with its figure.
 
-* Core clock insertion is 799.0 ps at SS from the PLL pin to the latest core register (limit 595 ps), at a request queue's read pointer whose clock the second ECO round's useful skew delays, and core-register skew 245.8 ps at SS and 157.9 ps at FF (limit 100 ps) (``make flat-timing`` on the second ECO round's netlists of 2026-12-26). cfg_clk insertion meets its limit there (418.6 ps at SS).
-* Top setup in func_hi at SS is -76.6 ps on 146 endpoints (TNS -2.93 ns), all launched by the tag pipeline's compare registers; func_lo meets setup (the top's whole sign-off run on that database).
-* Top hold is -11.1 ps at FF on 38 endpoints, -10.9 ps at SS on 39 and -4.3 ps at TT on 4, all scan links (same run).
-* The lane signs off (setup +3.3 ps, hold +1.0 ps), and the top's levels check passes through it; but the top's drc check finds one V1.S.2 error inside the lane's layout, at a point that the lane's own sampled windows miss (same run).
-* Slew exceeds 320 ps on 9 pins at SS (worst 337.7 ps), 6 at TT and 6 at FF (same run).
-* The core_clk port registers sit up to 54.2 ps from the mean at SS (limit 44.4 ps), 65 of 897, in ``u_queue5``. Clock slew passes in every mode (same run).
+* Top setup in func_hi at SS is -34.2 ps on 13 of 20,777 endpoints (TNS -0.11 ns) in the top's sign-off run. The worst path runs from srch0_req_valid into a cloned queue clock gate, and the tag pipeline's compare-to-pop paths follow. func_lo meets setup (+28.4 ps at SS).
+* Top hold is -10.3 ps at FF on 45 endpoints, on the crossbar's data into lane 1, and -9.4 ps at SS and -8.7 ps at TT on 17 scan links in the AXI4 R FIFO (top's sign-off run). Flat timing reads FF hold at -12.5 ps, on the crossbar's data into lane 3 (``make flat-timing``).
+* Data slew exceeds 320 ps on 14 pins at SS (worst 506.0 ps at ``u_bank6/bus_data[37]/D``), 8 at TT and 7 at FF (top's sign-off run).
+* One pin exceeds the capacitance limit, ``hold24045/Y`` at 25.2 fF against 23.04 fF (top's sign-off run).
+* The core_clk port registers lie up to 97.7 ps from the mean at SS (limit 44.4 ps), 299 of the 897 beyond it, and up to 81.9 ps at TT and 72.4 ps at FF (top's sign-off run).
+* Core clock insertion and core-register skew miss their limits at SS, skew also at FF, and cfg_clk insertion misses its limit at SS (table in Insertion delays, ``make flat-timing``).
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2, 4 and 6, but 127.98 on seeds 3 and 5 (run record *Grant phase alignment*, section *Current RTL*).
-* The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, so the worst setup slack differs in 7 of 12 cases: by 0.33 ps at SS and 0.16 ps at FF in each of the lane's, and by 3.16 ps in the top's func_lo at FF; hold agrees in every case (``make views-check`` on the views of 2026-12-26).
+* The hand-off SDCs fail ``make views-check`` (Views).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.
-
-The flow also holds a clock distribution from matched taps for the top (``TOP_TREE=top_taps``), which is not signed off and not in these databases (*Top clock tree from matched taps*).
-
-The lane's leaf-buffer tree (``LANE_TREE=lane_leaves``) is now the lane's default, and its whole sign-off run ends in SIGNOFF PASS (*Lane with leaf buffers, adopted*).
-The lane's abstract is unchanged, but its Liberty and hand-off SDCs in views/ are now that lane's, with a mean clock arrival of 154.1 ps at SS in place of 198.7 ps.
-The top's views in views/ and the top's figures in the open items above come from the second ECO round on the machine of 2026-12-26, built on the leaf-buffer lane and the RTL with the R channel register; figures elsewhere that name an earlier run were not measured again.
-The lane figures of the clock table above (223.6 ps latency) are that older lane's.
-A top built on the new lane and on the RTL with the R channel register has to be routed, signed off and its views rebuilt before a release.

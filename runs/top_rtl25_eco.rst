@@ -172,6 +172,9 @@ The project's own checks on the final netlists: SLVT share 9.2% with eight lanes
 Whole run
 ---------
 
-``signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top`` at commit e5a949a, 78 minutes: SIGNOFF OPEN, 27 checks pass (drc on 397 of the die's 1,984 windows, lvs, routing with 0 of 55,767 signal nets open, ir at 1.94% on VDD and 1.71% on VSS, crossings 13 of 13, gatesim 24 of 24, bench 18 of 18, equiv, rtl, coverage, mutants, rebuilt 7 of 7, power 152.8 mW on the workload at TT), and slack, clocks and electrical are open, every failing item on a row of signoff/pending: the figures of the groups' run above, unchanged. The run's figures are in runs/signoff.csv.
+``signoff run signoff/bsm_top.toml --record -j 8 --out build/signoff/bsm_top`` at commit e5a949a, 77 minutes: SIGNOFF OPEN, 27 checks pass (drc on 397 of the die's 1,984 windows, lvs, routing with 0 of 55,767 signal nets open, ir at 1.94% on VDD and 1.71% on VSS, crossings 13 of 13, gatesim 24 of 24, bench 18 of 18, equiv, rtl, coverage, mutants, rebuilt 7 of 7, power 152.8 mW on the workload at TT), and slack, clocks and electrical are open, every failing item on a row of signoff/pending: the figures of the groups' run above, unchanged. The run's figures are in runs/signoff.csv.
 
 ``make idle-power`` on the final netlists passes at 9.1% of full load (10.16 mW idle against 112.2 mW of standard cells).
+
+``make clock-switch`` on the final netlists passes: three seeds of 88 clk_sel changes without cell delays (shortest phase 0.4440 ns, 0 bench errors), the mux alone with the final database's SDF at SS (shortest 0.4380 ns against 0.4365 ns) and at FF (0.4430 ns against 0.4415 ns), and static pulse width at SS and FF in both functional modes (least slack 327.3 ps).
+Flat FF hold on these netlists (-12.5 ps) lies on the crossbar's data into lane 3 (``u_crossbar/g_lane[3].data_q[97]`` to ``u_lane3/u_input/beat_data[97]``), 2.2 ps under the top alone's -10.3 ps, which lies on lane 1.

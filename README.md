@@ -18,7 +18,7 @@ Not signed off. The RTL was frozen at commit 377542e (doc/plan.rst, RTL freeze).
 - The top is built from synthesis on the RTL of commit 3cf1031 and taken through the flow's default chain (`make -C flow THREADS=8 top-gds top-final-timing`, whose default `TOP_ECO=hold2` routes the top and then runs two ECO rounds on it), with the flow scripts of commit d178340 (runs/top_rtl25.rst, runs/top_rtl25_eco.rst). Detailed route and both rounds' routes end with 0 violations. This is the database that `make layout` builds from a clean checkout; its views are committed (commit 674449b). The flow's final reports read func_hi setup -34.2 ps at SS (TNS -0.11 ns), hold -10.3 ps at FF and -9.4 ps at SS, and func_lo setup met (+28.4 ps at SS).
 - The top's whole sign-off run with `--record` on that database (build/signoff/bsm_top, commit e5a949a): ends in SIGNOFF OPEN: 27 checks pass, among them drc (397 of 1,984 windows), lvs, routing, ir (VDD 1.94%, VSS 1.71%), crossings (13 of 13), gatesim (24 of 24), bench (18 of 18), equiv, rtl, coverage, mutants and rebuilt (7 of 7). slack, clocks and electrical are open, each failure on a row of signoff/pending (Open items): setup -34.2 ps in func_hi at SS on 13 endpoints, hold -10.3 ps at FF, port-register skew 97.7 ps, 14 slew pins at SS and one capacitance pin. Clock slew passes (40.9 ps).
 - The lane was rebuilt with a repair step in its ECO stage for the V1.S.2 error that the top's drc had found in every lane copy (runs/lane_v1_repair.rst). Its whole run with `--record` at commit f70395f ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: setup +2.6 ps, hold +1.1 ps). Sign-off's drc run again with seeds 1 to 12 passed every draw, and together the draws cover all 98 of the lane's windows.
-- The project's own checks on the final netlists of this top and the lane: SLVT share 9.2% with eight lanes (top 11.8%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.7% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain (`make cfg-reset-split`) and the constraint graph pass. Flat timing (build/flat_eco2) reads setup and SS hold equal to the top alone in every mode, FF hold -12.5 ps against -10.3 ps, and fails on insertion, skew and cfg_clk insertion (Open items). `make idle-power` passes at 9.1% of full load (10.16 mW against 112.2 mW of standard cells). `make views-check` fails on setup in 10 of 12 cases by 0.14 to 2.00 ps, with hold agreeing (Open items). `make clock-switch` had not ended on this database when this was written; it passed on the same top before its ECO rounds (runs/top_rtl25.rst).
+- The project's own checks on the final netlists of this top and the lane: SLVT share 9.2% with eight lanes (top 11.8%, lane 8.6%), the floorplan checks of the placed and final databases (top 51.8% at start and 52.7% final, channel 11.66 um, outline 1.98), scan shift through all 16 chains of the top and both of the lane, the four-state reset check, the core reset's crossing into the cfg domain (`make cfg-reset-split`) and the constraint graph pass. Flat timing (build/flat_eco2) reads setup and SS hold equal to the top alone in every mode, FF hold -12.5 ps against -10.3 ps, and fails on insertion, skew and cfg_clk insertion (Open items). `make idle-power` passes at 9.1% of full load (10.16 mW against 112.2 mW of standard cells). `make views-check` fails on setup in 10 of 12 cases by 0.14 to 2.00 ps, with hold agreeing (Open items). `make clock-switch` passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width).
 - The RTL changes pass the bench (18 of 18 runs, among them ctx_cut and fill_retry, which fail on the RTL before them), coverage (99.6% of lines, 98.9% of branches) and mutants (27 of 30, 19 of 20, the survivors of runs/mutant_survivors.rst) in build/signoff/top_rtl25. `make cfg-reset-split` shows the core reset's split across cfg registers on the RTL before the cfg synchronizer and none after.
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
@@ -51,7 +51,7 @@ Each figure in the table names its run. The top's rows come from the top after i
 | outline | about 2:1, long side north | 614.304 x 311.040 um (1.98) | doc/plan.rst, RTL freeze |
 | static IR drop | lane 1.0%, top 2.0% (3% per rail) | lane 0.25%; top 1.94% VDD | build/signoff/bsm_lane (commit f70395f), build/signoff/bsm_top (commit e5a949a), runs/top_rtl25_eco.rst |
 | scan chains | every chain shifts | lane 2 of 2 and top 16 of 16, scan enables traced | `make scan-shift` on the top after its two ECO rounds, runs/scan_shift.rst |
-| clock switch | no pixel lost, no phase under 0.443 ns | not yet read after the ECO rounds; before them: pass, 88 clk_sel changes a seed on seeds 1 to 3, shortest phase 0.4440 ns, the mux alone with SDF at SS and FF, pulse width | `make clock-switch` on the top before its ECO rounds, runs/top_rtl25.rst, runs/clock_switch.rst |
+| clock switch | no pixel lost, no phase under 0.443 ns | pass on the final netlists: 88 clk_sel changes a seed on seeds 1 to 3 without cell delays (shortest phase 0.4440 ns, 0 bench errors); the mux alone with the final database's SDF at three PLL offsets at SS and at FF (shortest 0.4380 ns at SS against 0.4365 ns there, 0.4430 ns at FF against 0.4415 ns); static pulse width at SS and FF in both functional modes (least slack 327.3 ps) | `make clock-switch` on the top after its two ECO rounds, runs/clock_switch.rst |
 
 Open items:
 
@@ -62,7 +62,7 @@ Open items:
   - Capacitance: the hold delay cell hold24045 drives 25.2 fF over about 77 um to u_bank3's SRAM write data; the rounds size no hold cell.
   - Port-register skew: 97.7 ps at SS (limit 44.4 ps; 54.2 ps on the top before). The queues' entry registers are port registers, and the tree clocks queues 0 and 1 about 60 ps before the mean and queues 3 and 4 about 70 ps after it; the latest is the core reset synchronizer, behind one of the second round's clock splits.
 - Clock tree, flat over both levels at SS (build/flat_eco2): insertion 722.5 ps (limit 595, latest at the lockup latch scan_lockup_6_10 behind queue 3's entry gate), core-register skew 182.4 ps (limit 100; 121.2 ps at FF), and cfg_clk insertion 421.9 ps (limit 420; 418.6 ps on the top before), at two cfg registers that the second round's clock split serves. The second round's swap of the cfg_clk tree to the fastest threshold voltage took 439.5 ps to this; the split buffer's own threshold voltage was not changed.
-- Flat timing reads FF hold 2.2 ps worse than the top alone, on the crossbar's data into lane 1; the second round aims lane inputs 10 ps higher for that reason (runs/top_rtl25_eco.rst).
+- Flat timing reads FF hold 2.2 ps worse than the top alone, on the crossbar's data into lane 3 (u_crossbar/g_lane[3].data_q[97] into u_lane3); the second round aims lane inputs 10 ps higher for that reason (runs/top_rtl25_eco.rst).
 - Throughput reaches 128.00 pixels per cycle on the bench's seed, but 127.98 on seeds 3 and 5 of six (runs/grant_phase.rst, Current RTL). The stalls behind the two misses were not traced.
 - The tag pipeline may still drop a holder's compare while another engine's miss in the same set parks or allocates. Each such drop waits on an outside event (an entry freed, a read ended, a fill ended), so it is not the livelock that was mended, but no bound on it under sustained same-set traffic has been shown. The proof of the mend covers a model of the tag pipeline with an abstract miss table and two engines only.
 - `make cfg-reset-split` runs in Icarus, which applies no timing checks and models no metastability, on a cut of the cfg slave without placement or clock skew, at SS delays only.
