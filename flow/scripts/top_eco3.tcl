@@ -1,13 +1,20 @@
 source [file dirname [info script]]/common.tcl
 
 # THIRD ROUND
-# The second round's stage (top_eco2.tcl) again on the database that it
-# routed, with two more kinds of useful skew: a clock gate whose enable misses
-# setup gets its clock later together with the registers that it gates, and
-# the registers are grouped a second time once the first chains are in, since
-# a later clock at one register gives room to those that feed it. Late port
-# registers get a clock buffer of their own (PORT REGISTER CLOCKS), and hold
-# is repaired with more margin (HOLD ENDPOINTS).
+# The second round's stage (top_eco2.tcl) again, in the same three sessions,
+# on the database that it routed, with these changes, each from a reading of
+# that database's sign-off (runs/top_rtl25_eco3.rst):
+# - clock gates whose enable misses setup get useful skew together with the
+#   registers that they gate (the worst setup path, srch0_req_valid into a
+#   cloned gate of queue 0, whose clock comes about 52 ps before the mean);
+# - REPEATERS on the long data wires that the largest drive leaves over the
+#   slew limit, and on the wire of the one hold cell over its capacitance
+#   limit;
+# - RESET SYNC CLOCK and LATE PORT BRANCHES for the core_clk port registers
+#   that lie furthest after the mean;
+# - the cfg_clk tree's Vt swap again, which now also takes the second
+#   round's clock splits on cfg_clk;
+# - more hold margin, at the lanes' inputs most (LANE INPUTS).
 read_db $build/5_4_eco.odb
 set block [ord::get_db_block]
 
@@ -322,13 +329,20 @@ proc watched_pins { clock_pins } {
   return $pins
 }
 
+# A clock gate whose enable comes from a search port, as in queue 0's
+# cloned gate (srch0_req_valid, -34.2 ps after the second round), takes a
+# chain too, as long as the port registers that it gates stay within
+# late_keep ps after the mean (port_facing and port_mean, set by the measure
+# step before the groups are read); a register fed from a port keeps its
+# clock.
 proc useful_skew_groups { } {
-  global skew_margin skew_least
+  global skew_margin skew_least port_facing port_mean late_keep
   set wanted {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set endpoint [get_property $path endpoint]
     set cell [get_cells -of_objects $endpoint]
-    if { [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] } {
+    set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
+    if { $from_port && ![regexp {^ICG} [get_property $cell ref_name]] } {
       continue
     }
     if { ![regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]] } {
@@ -354,6 +368,13 @@ proc useful_skew_groups { } {
     set room 1e6
     foreach path [find_timing_paths -path_delay max -from $cells] {
       set room [expr {min($room, [get_property $path slack] - $skew_margin)}]
+    }
+    foreach other $cells {
+      set other_name [get_full_name $other]
+      if { [dict exists $port_facing $other_name] } {
+        set late [expr {[get_property [dict get $port_facing $other_name] arrival_max_rise] - $port_mean}]
+        set room [expr {min($room, $late_keep - $late)}]
+      }
     }
     set delay [expr {min($want, $room)}]
     if { $delay < $skew_least } {
@@ -403,30 +424,213 @@ proc insert_skew_buffer { index stage loads } {
 }
 
 
-# PORT REGISTER CLOCKS
-# Sign-off holds the core_clk registers that face a port to within 5% of the
-# period of their mean clock arrival (44.4 ps in func_hi). After the second
-# round, queue 3's pointer registers stood 71.9 ps late at SS
-# (runs/top_eco_round2.rst): their leaf buffer drives a long wire, and is
-# itself fed through a repair buffer. Port registers of core_clk later than
-# the mean by more than port_skew_select ps get a buffer of their own at their
-# centre, fed from the net ahead of their leaf buffer, so that they skip the
-# leaf's wire. The measure step picks them at SS and the edit step makes the
-# same buffers.
-set port_skew_clock core_clk
-set port_skew_select 30.0
-set port_setup_floor 10.0
-set port_skew_cells {}
-foreach size {BUFx12f BUFx6f BUFx4f BUFx2} {
-  lappend port_skew_cells ${size}_ASAP7_75t_[lindex $vt_tags 0]
+# REPEATERS
+# After the second round, 14 pins were over sign-off's slew limit of 320 ps
+# at SS: the banks' registers at the end of wires 190 um or more from a
+# BUFx24, the largest drive (u_bank6/bus_data[37]/D at 506 ps, from
+# place18085), where the wire's resistance sets the slew; and hold24045, an
+# HB4xp67, the largest delay cell, drove 25.2 fF (limit 23.04 fF) over about
+# 77 um to u_bank3's SRAM data input wd_in[10] (build/signoff/bsm_top at
+# commit e5a949a). The measure step lists each data net that the sizing leaves
+# with a pin over slew_select ps or a driver over its capacitance limit, with
+# the loads over slew_select ps, or all of its loads where only the driver is
+# over. Each listed net gets a buffer halfway from its driver to the centre of
+# those loads, moved along that line off the lanes and SRAMs.
+set repeater_cell_name BUFx6f_ASAP7_75t_[lindex $vt_tags 0]
+set repeater_halo [$block micronsToDbu 2.0]
+
+proc inst_box_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc macro_boxes { } {
+  global block repeater_halo
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $repeater_halo}] [expr {[$box yMin] - $repeater_halo}] \
+                       [expr {[$box xMax] + $repeater_halo}] [expr {[$box yMax] + $repeater_halo}]]
+    }
+  }
+  return $boxes
+}
+
+# The point halfway from the driver to the loads' centre, or the nearest
+# point between 30% and 70% of the way that no macro covers: on the straight
+# line first, then on either of the two right-angled ways, as a router
+# would go round a macro.
+proc free_point { x y boxes } {
+  global block
+  set core [$block getCoreArea]
+  if { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] } {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc repeater_location { driver_inst loads } {
+  lassign [inst_box_centre $driver_inst] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $loads {
+    lassign [inst_box_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  set boxes [macro_boxes]
+  set shares {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7}
+  foreach share $shares {
+    set x [expr {round($driver_x + $share * ($load_x - $driver_x))}]
+    set y [expr {round($driver_y + $share * ($load_y - $driver_y))}]
+    if { [free_point $x $y $boxes] } {
+      return [list $x $y]
+    }
+  }
+  set dx [expr {$load_x - $driver_x}]
+  set dy [expr {$load_y - $driver_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  foreach first {x y} {
+    foreach share $shares {
+      set along [expr {$share * $length}]
+      set leg [expr {$first eq "x" ? abs($dx) : abs($dy)}]
+      if { $first eq "x" } {
+        set x [expr {$driver_x + ($along <= $leg ? $along : $leg) * ($dx < 0 ? -1 : 1)}]
+        set y [expr {$driver_y + ($along <= $leg ? 0 : $along - $leg) * ($dy < 0 ? -1 : 1)}]
+      } else {
+        set y [expr {$driver_y + ($along <= $leg ? $along : $leg) * ($dy < 0 ? -1 : 1)}]
+        set x [expr {$driver_x + ($along <= $leg ? 0 : $along - $leg) * ($dx < 0 ? -1 : 1)}]
+      }
+      set x [expr {round($x)}]
+      set y [expr {round($y)}]
+      if { [free_point $x $y $boxes] } {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+
+proc insert_repeater { index load_names } {
+  global repeater_cell_name
+  set loads [pins_by_name $load_names]
+  set net [get_nets -of_objects [lindex $loads 0]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    error "net [get_full_name $net] of repeater $index has [llength $driver] driving pins"
+  }
+  set location [repeater_location [sta::sta_to_db_inst [get_cells -of_objects $driver]] $loads]
+  if { $location eq "" } {
+    return ""
+  }
+  lassign $location x y
+  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$repeater_cell_name] 0] -load_pins $loads \
+                -buffer_name repeater3_${index}_ -net_name repeater3_net_${index}_]
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  $db_buffer setLocation [expr {$x - [[$db_buffer getMaster] getWidth] / 2}] $y
+  $db_buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# RESET SYNC CLOCK
+# After the second round, the latest core_clk port register at SS was the
+# core reset synchronizer's output register (u_clocking/u_core_rst_sync/
+# rst_n_out, 97.7 ps after the mean against 44.4 ps): the tree's leaf buffer
+# clkbuf_leaf_20_net601_regs drives a long wire towards it, and the second
+# round's clock split (clock_split_18) stands at the synchronizer behind that
+# wire. In a session on the final database at SS, the net ahead of the leaf
+# buffer (net22752, 42 um from the synchronizer) read 572.7 ps, the
+# synchronizer's registers 686.6 ps and the mean 583.2 ps. The split buffer
+# is therefore fed from the net ahead of the leaf buffer. The registers'
+# paths have room for an earlier clock: setup from rst_n_out to
+# srch7_req_ready, 15.4 ps at SS, gains, and hold from it was over 120 ps at
+# FF and into it 17.5 ps at FF, from the synchronizer's first stage, which
+# moves with it.
+set reset_sync_pins [list {u_clocking/u_core_rst_sync/sync_stage1$_DFF_PN0_/CLK} \
+                       {u_clocking/u_core_rst_sync/rst_n_out$_DFF_PN0_/CLK}]
+
+# The driver of a pin's net and that driver's input net, in the database.
+proc clock_driver { iterm } {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set inst [$other getInst]
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          return [list $inst [$input getNet]]
+        }
+      }
+    }
+  }
+  error "clock net [$net getName] has no buffer driving it"
+}
+
+proc move_reset_sync_clock { } {
+  global block reset_sync_pins
+  set iterms {}
+  foreach pin [pins_by_name $reset_sync_pins] {
+    lappend iterms [sta::sta_to_db_pin $pin]
+  }
+  lassign [clock_driver [lindex $iterms 0]] split_buffer leaf_net
+  foreach iterm $iterms {
+    if { [$iterm getNet] ne [[lindex $iterms 0] getNet] } {
+      error "the reset synchronizer's registers are on different clock nets"
+    }
+  }
+  if { [llength [[[lindex $iterms 0] getNet] getITerms]] != 3 } {
+    error "[$split_buffer getName] drives more than the reset synchronizer"
+  }
+  lassign [clock_driver [lindex [$leaf_net getITerms] 0]] leaf_buffer feed_net
+  foreach inst [list $split_buffer $leaf_buffer] {
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+      error "[$inst getName] ahead of the reset synchronizer is a [[$inst getMaster] getName], not a buffer"
+    }
+  }
+  foreach input [$split_buffer getITerms] {
+    if { [$input isInputSignal] } {
+      $input disconnect
+      $input connect $feed_net
+    }
+  }
+  return [list $split_buffer $leaf_net $feed_net]
+}
+
+# LATE PORT BRANCHES
+# After the second round, queue 3's entry registers, which the search inputs
+# reach, lay up to 81 ps after the mean at SS and queue 4's up to 72 ps,
+# where the limit is 44.4 ps: their clock gates hang at the end of a chain
+# of eight of the tree's delay buffers (delaybuf_20 to delaybuf_27), whose
+# last stages and the gates' own trees serve one queue each. Their setup from
+# the ports had 24 ps and more. On the clock path of each core_clk port
+# register more than late_select ps after the mean, each LVT clock cell
+# (buffer, inverter or clock gate) takes the fastest threshold voltage, from
+# the register upwards, while every port register that it clocks lies more
+# than late_keep ps after the mean and setup at the data and enable pins of
+# every register and gate that it clocks stays at or above late_setup_floor
+# ps, or no worse where it was under that.
+set late_select 35.0
+set late_keep 20.0
+set late_setup_floor 10.0
+
+# Core_clk registers that face a port: the endpoints of paths from the inputs
+# and the startpoints of paths to the outputs. The lanes and SRAMs are left
+# out, as sign-off leaves them out of the mean.
 proc port_register_clock_pins { clock_name } {
   set clocked {}
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    dict set clocked [get_full_name [get_cells -of_objects $pin]] $pin
+    if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      dict set clocked [get_full_name [get_cells -of_objects $pin]] $pin
+    }
   }
-  set facing {}
   set pins {}
   foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 100000 \
                   -endpoint_path_count 1] {
@@ -436,6 +640,7 @@ proc port_register_clock_pins { clock_name } {
                   -endpoint_path_count 64 -unique_paths_to_endpoint] {
     lappend pins [get_property $path startpoint]
   }
+  set facing {}
   foreach pin $pins {
     if { [llength [get_ports -quiet [get_full_name $pin]]] } {
       continue
@@ -445,127 +650,149 @@ proc port_register_clock_pins { clock_name } {
       dict set facing $name [dict get $clocked $name]
     }
   }
-  return [dict values $facing]
+  return $facing
 }
 
-# The late port registers by leaf net, with the net ahead of the leaf buffer.
-proc late_port_groups { clock_name select } {
-  set pins [port_register_clock_pins $clock_name]
+proc clock_mean { clock_name } {
   set sum 0.0
-  foreach pin $pins {
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      continue
+    }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
   }
-  set mean [expr {$sum / max(1, [llength $pins])}]
-  set groups {}
-  set latest 0.0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    if { $arrival - $mean <= $select } {
-      continue
+  return [expr {$sum / max(1, $count)}]
+}
+
+# The clock cells from a register's clock pin up to the first cell that is
+# not a buffer, an inverter or a clock gate.
+proc clock_path_cells { clock_pin } {
+  set cells {}
+  set pin $clock_pin
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      break
     }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set driver_cell [get_cells -of_objects $driver]
-    if { ![regexp {^BUF} [get_property $driver_cell ref_name]] } {
-      puts [format "eco: port register %s %.1f ps late, behind %s, left" [get_full_name $pin] \
-        [expr {$arrival - $mean}] [get_property $driver_cell ref_name]]
-      continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 || [llength [get_ports -quiet [get_full_name $driver]]] } {
+      break
     }
-    set parent ""
-    foreach iterm [[sta::sta_to_db_inst $driver_cell] getITerms] {
-      if { [[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] != "NULL" } {
-        set parent [[$iterm getNet] getName]
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if { [regexp {^ICG} $ref] } {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif { [regexp {^(BUF|INV)} $ref] } {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+# The registers and clock gates below a clock cell.
+proc clocked_below { cell } {
+  set below {}
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  while { [llength $outputs] > 0 } {
+    set output [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      set ref [get_property $load_cell ref_name]
+      if { [regexp {^ICG} $ref] } {
+        lappend below $load_cell
+        lappend outputs {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+      } elseif { [regexp {^(BUF|INV)} $ref] } {
+        lappend outputs {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+      } else {
+        lappend below $load_cell
       }
     }
-    set leaf_name [get_full_name $net]
-    if { [dict exists $groups $leaf_name] } {
-      lassign [dict get $groups $leaf_name] parent pin_names
-      dict set groups $leaf_name [list $parent [concat $pin_names [list [get_full_name $pin]]]]
-    } else {
-      dict set groups $leaf_name [list $parent [list [get_full_name $pin]]]
-    }
   }
-  puts [format "eco: %d port registers of %s, mean clock arrival %.1f ps, latest %.1f ps" [llength $pins] \
-    $clock_name $mean $latest]
-  return [list $mean $groups]
+  return $below
 }
 
-# One buffer for a group of clock pins, at their centre, fed from the net
-# ahead of their leaf buffer.
-proc insert_port_clock_buffer { index parent_name pin_names cell_name } {
-  set loads [pins_by_name $pin_names]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $loads {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set leaf [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] findITerm CLK] getNet]
-  set leaf_driver ""
-  foreach iterm [$leaf getITerms] {
-    if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
-      set leaf_driver $iterm
+proc late_port_branches { clock_name } {
+  global late_select late_keep late_setup_floor vt_tags
+  set fastest [lindex $vt_tags end]
+  set mean [clock_mean $clock_name]
+  set facing [port_register_clock_pins $clock_name]
+  set late {}
+  dict for {name pin} $facing {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if { $offset > $late_select } {
+      lappend late [list $offset $pin]
     }
   }
-  if { $leaf_driver eq "" } {
-    error "clock net [$leaf getName] has no driving cell"
-  }
-  set parent ""
-  foreach iterm [[$leaf_driver getInst] getITerms] {
-    if { [[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] != "NULL" } {
-      set parent [$iterm getNet]
+  puts [format "eco: %d core_clk port registers, mean of the registers %.1f ps, %d more than %.1f ps after it" \
+    [dict size $facing] $mean [llength $late] $late_select]
+  set swaps {}
+  set refused {}
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry offset pin
+    foreach cell [clock_path_cells $pin] {
+      set name [get_full_name $cell]
+      if { [dict exists $swaps $name] } {
+        continue
+      }
+      if { [dict exists $refused $name] } {
+        break
+      }
+      if { ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> base flavour] } {
+        break
+      }
+      set below [clocked_below $cell]
+      # A lane or an SRAM below keeps its clock, which the views and the
+      # lanes' input hold were balanced to.
+      set early ""
+      foreach other $below {
+        set other_name [get_full_name $other]
+        if { [[[sta::sta_to_db_inst $other] getMaster] isBlock] } {
+          set early $other_name
+          break
+        }
+        if { [dict exists $facing $other_name] && \
+               [get_property [dict get $facing $other_name] arrival_max_rise] - $mean <= $late_keep } {
+          set early $other_name
+          break
+        }
+      }
+      if { $early ne "" } {
+        dict set refused $name 1
+        break
+      }
+      if { $flavour eq $fastest } {
+        continue
+      }
+      set fast_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$fastest] 0]
+      if { $fast_cell eq "" } {
+        dict set refused $name 1
+        break
+      }
+      set data_pins [concat [get_pins -quiet -of_objects $below -filter "lib_pin_name == D"] \
+                       [get_pins -quiet -of_objects $below -filter "lib_pin_name == ENA"]]
+      set before [worst_slack_to max $data_pins]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      replace_cell $cell $fast_cell
+      set after [worst_slack_to max $data_pins]
+      if { $after < min($before, $late_setup_floor) } {
+        replace_cell $cell $lib_cell
+        dict set refused $name 1
+        puts [format "eco: %s kept, setup below it %.2f ps would be %.2f ps" $name $before $after]
+        break
+      }
+      dict set swaps $name ${base}_ASAP7_75t_$fastest
+      puts [format "eco: %s to %s, %d cells below, setup there %.2f to %.2f ps, %s now %.1f ps after the mean" \
+        $name ${base}_ASAP7_75t_$fastest [llength $below] $before $after [get_full_name $pin] \
+        [expr {[get_property $pin arrival_max_rise] - $mean}]]
     }
   }
-  if { $parent eq "" || [$parent getName] ne $parent_name } {
-    error "the leaf buffer of $pin_names is not fed from $parent_name"
-  }
-  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell_name] 0] -load_pins $loads \
-                -buffer_name port_clock_${index}_ -net_name port_clock_net_${index}_]
-  set db_buffer [sta::sta_to_db_inst $buffer]
-  foreach iterm [$db_buffer getITerms] {
-    if { [[$iterm getMTerm] getIoType] eq "INPUT" } {
-      $iterm disconnect
-      $iterm connect $parent
-    }
-  }
-  set x [expr {round($sum_x / [llength $loads]) - [[$db_buffer getMaster] getWidth] / 2}]
-  set y [expr {round($sum_y / [llength $loads])}]
-  $db_buffer setLocation $x $y
-  $db_buffer setPlacementStatus PLACED
-  foreach iterm [$db_buffer getITerms] {
-    set buffer_net [$iterm getNet]
-    if { $buffer_net != "NULL" && ![$buffer_net isSpecial] } {
-      $buffer_net setSigType CLOCK
-    }
-  }
-  return $buffer
-}
-
-# The loads go back to their leaf net, and the buffer and its net are
-# removed.
-proc remove_port_clock_buffer { buffer leaf } {
-  set db_buffer [sta::sta_to_db_inst $buffer]
-  set output_net ""
-  foreach iterm [$db_buffer getITerms] {
-    if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
-      set output_net [$iterm getNet]
-    }
-  }
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm getInst] ne $db_buffer } {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-  }
-  foreach iterm [$db_buffer getITerms] {
-    if { [$iterm getNet] != "NULL" } {
-      $iterm disconnect
-    }
-  }
-  odb::dbInst_destroy $db_buffer
-  odb::dbNet_destroy $output_net
+  return $swaps
 }
 
 set hold_select 4.0
@@ -724,81 +951,124 @@ if { $::env(ECO_STEP) eq "measure" } {
     [llength $data] $size_delay [worst_slack max]]
   write_slacks $build/5_5_eco.sizes.txt $sizes
 
-  # Late port registers, ahead of the useful skew, which leaves port
-  # registers alone. Each group takes the fastest buffer that brings it
-  # within port_skew_select ps of the mean and leaves setup on its data pins
-  # no worse than port_setup_floor ps, or no worse than before where it was
-  # already under that. A group that no buffer serves keeps its leaf.
-  lassign [late_port_groups $port_skew_clock $port_skew_select] mean port_groups
-  set file [open $build/5_5_eco.port_clocks.txt w]
-  set index 0
-  dict for {leaf_name group} $port_groups {
-    lassign $group parent pin_names
-    set loads [pins_by_name $pin_names]
-    set leaf [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] findITerm CLK] getNet]
-    set data_pins [get_pins -of_objects [get_cells -of_objects $loads] -filter "lib_pin_name == D"]
-    set setup_before [worst_slack_to max $data_pins]
-    set floor [expr {min($setup_before, $port_setup_floor)}]
-    set latest_before [expr {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin arrival_max_rise}]] - $mean}]
-    set buffer [insert_port_clock_buffer $index $parent $pin_names [lindex $port_skew_cells 0]]
-    set chosen ""
-    foreach cell_name $port_skew_cells {
-      replace_cell $buffer [lindex [get_lib_cells */$cell_name] 0]
-      set latest [expr {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin arrival_max_rise}]] - $mean}]
-      set setup_now [worst_slack_to max $data_pins]
-      if { $latest <= $port_skew_select && $setup_now >= $floor } {
-        set chosen $cell_name
-        break
+  # Repeaters on the data nets that the sizing leaves over the limits.
+  set repeater_loads {}
+  set repeater_drivers {}
+  foreach kind {max_slew max_capacitance} {
+    # The body runs in the procedure's own scope, where kind is not set.
+    with_output_to_variable report [list report_check_types -$kind -violators]
+    set lines 0
+    foreach line [split $report "\n"] {
+      if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+        continue
+      }
+      incr lines
+      if { [llength [get_ports -quiet $pin_name]] } {
+        continue
+      }
+      set pin [pins_by_name [list $pin_name]]
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+        continue
+      }
+      # Sign-off times the lanes flat, so the slew that a lane's timing view
+      # gives its input pins is no pin of its own; nor does it judge the
+      # SRAMs' pins. A net with such a load takes a repeater only for the
+      # capacitance at its driver (hold24045 to u_bank3's SRAM).
+      if { $kind eq "max_slew" } {
+        set macro_load 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          if { [[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock] } {
+            set macro_load 1
+          }
+        }
+        if { $macro_load } {
+          continue
+        }
+      }
+      set net_name [get_full_name $net]
+      if { [get_property $pin direction] eq "output" } {
+        dict set repeater_drivers $net_name 1
+      } elseif { ![dict exists $repeater_loads $net_name] || $pin_name ni [dict get $repeater_loads $net_name] } {
+        dict lappend repeater_loads $net_name $pin_name
       }
     }
-    if { $chosen eq "" } {
-      remove_port_clock_buffer $buffer $leaf
-      puts [format "eco: %d port registers on %s at %.1f ps from the mean kept, setup on their data %.2f ps" \
-        [llength $pin_names] $leaf_name $latest_before $setup_before]
+    if { $lines == 0 && $kind eq "max_slew" && $macro_nets > 0 } {
+      error "the slew report at SS lists no pin over $slew_select ps, where the sizing above left $macro_nets"
+    }
+  }
+  dict for {net_name one} $repeater_drivers {
+    if { ![dict exists $repeater_loads $net_name] } {
+      set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+      if { $net eq "" } {
+        set net [get_nets $net_name]
+      }
+      dict set repeater_loads $net_name [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+    }
+  }
+  set file [open $build/5_5_eco.repeaters.txt w]
+  set index 0
+  dict for {net_name load_names} $repeater_loads {
+    set buffer [insert_repeater $index $load_names]
+    if { $buffer eq "" } {
+      puts "eco: net $net_name has no free point for a repeater between 30% and 70% of the way, left ($load_names)"
       continue
     }
-    puts [format "eco: %d port registers on %s fed from %s by %s, %.1f to %.1f ps from the mean, setup on their data %.2f to %.2f ps" \
-      [llength $pin_names] $leaf_name $parent $chosen $latest_before $latest $setup_before $setup_now]
-    puts $file [list $index $parent $chosen $pin_names]
+    set box [[sta::sta_to_db_inst $buffer] getBBox]
+    puts [format "eco: net %s, %d loads get %s at (%.1f, %.1f) um" $net_name [llength $load_names] \
+      [get_full_name $buffer] [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+    puts $file [list $index $load_names]
     incr index
   }
   close $file
+  puts "eco: $index repeaters"
+
+  # Port registers of core_clk after the mean.
+  set reset_pin [lindex [pins_by_name [lrange $reset_sync_pins end end]] 0]
+  set reset_before [get_property $reset_pin arrival_max_rise]
+  lassign [move_reset_sync_clock] split_buffer leaf_net feed_net
+  puts [format "eco: %s fed from %s in place of %s, the reset synchronizer's clock %.1f to %.1f ps" \
+    [$split_buffer getName] [$feed_net getName] [$leaf_net getName] $reset_before [get_property $reset_pin arrival_max_rise]]
+  set port_swaps [late_port_branches core_clk]
+  write_slacks $build/5_5_eco.port_vt_swaps.txt $port_swaps
+  puts [format "eco: %d clock cells of late port branches swapped, worst setup %.2f ps" [dict size $port_swaps] [worst_slack max]]
+  set port_facing [port_register_clock_pins core_clk]
+  set port_mean [clock_mean core_clk]
 
   # Useful skew chains. Each buffer delays the registers' clock at SS by
   # about as much as it takes from their own hold there, so a chain also
-  # stops short of skew_hold_floor ps of hold on their data pins. The groups
-  # are read twice, the second time with the first chains in.
+  # stops short of skew_hold_floor ps of hold on their data pins.
+  puts "eco: useful skew groups"
+  set groups [useful_skew_groups]
+  puts "eco: [dict size $groups] useful skew groups"
   set file [open $build/5_5_eco.useful_skew.txt w]
   set index 0
-  foreach pass {1 2} {
-    set groups [useful_skew_groups]
-    puts "eco: pass $pass, [dict size $groups] useful skew groups"
-    dict for {net_name group} $groups {
-      lassign $group pin_names want room
-      set delay [expr {min($want, $room)}]
-      set loads [pins_by_name $pin_names]
-      set first [lindex $loads 0]
-      set data_pins [watched_pins $loads]
+  dict for {net_name group} $groups {
+    lassign $group pin_names want room
+    set delay [expr {min($want, $room)}]
+    set loads [pins_by_name $pin_names]
+    set first [lindex $loads 0]
+    set data_pins [watched_pins $loads]
+    set hold_now [worst_slack_to min $data_pins]
+    set base [get_property $first arrival_max_rise]
+    set stages 0
+    set reached 0.0
+    set step $skew_setup_step
+    while { $stages < $skew_stage_limit && $reached < $delay - 3.0 && $reached + $step <= $room \
+              && $hold_now - $step >= $skew_hold_floor } {
+      set buffer [insert_skew_buffer $index $stages $loads]
+      set loads [get_pins -of_objects $buffer -filter "direction == input"]
+      incr stages
       set hold_now [worst_slack_to min $data_pins]
-      set base [get_property $first arrival_max_rise]
-      set stages 0
-      set reached 0.0
-      set step $skew_setup_step
-      while { $stages < $skew_stage_limit && $reached < $delay - 3.0 && $reached + $step <= $room \
-                && $hold_now - $step >= $skew_hold_floor } {
-        set buffer [insert_skew_buffer $index $stages $loads]
-        set loads [get_pins -of_objects $buffer -filter "direction == input"]
-        incr stages
-        set hold_now [worst_slack_to min $data_pins]
-        set step [expr {[get_property $first arrival_max_rise] - $base - $reached}]
-        set reached [expr {$reached + $step}]
-      }
-      puts [format "eco: %s, %d clock pins, %d buffers delay them %.1f ps (want %.1f, room %.1f), hold %.2f ps" \
-        $net_name [llength $pin_names] $stages $reached $want $room $hold_now]
-      if { $stages > 0 } {
-        puts $file [list $index $net_name $stages $pin_names]
-        incr index
-      }
+      set step [expr {[get_property $first arrival_max_rise] - $base - $reached}]
+      set reached [expr {$reached + $step}]
+    }
+    puts [format "eco: clock net %s, %d registers, %d buffers delay them %.1f ps (want %.1f, room %.1f), hold %.2f ps" \
+      $net_name [llength $pin_names] $stages $reached $want $room $hold_now]
+    if { $stages > 0 } {
+      puts $file [list $index $net_name $stages $pin_names]
+      incr index
     }
   }
   close $file
@@ -914,6 +1184,102 @@ foreach {name master} $sizes {
 }
 puts [format "eco: %d cells sized up, worst hold at FF %.2f ps" [expr {[llength $sizes] / 2}] [worst_slack min]]
 
+# IR HOT SPOT
+# Sign-off's static drop on VDD of the top routed for the RTL of commit
+# 3cf1031 was 2.02% (limit 2%) on a few um of one M1 rail at (271.0, 164.4)
+# um, at delaybuf_49_core_clk, a BUFx16f of the core clock's delay chain that
+# drives 9.7 fF, beside the clock gate of lane 3 (2.01%); 1.94% was read 2 um
+# away (runs/top_rtl25.rst). The buffer becomes a BUFx12f, which draws less
+# current on every clock edge for about 2 ps more delay on the register
+# tree's common path.
+set ir_sizes {delaybuf_49_core_clk BUFx12f_ASAP7_75t_L}
+foreach {name master} $ir_sizes {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "IR hot spot cell $name is not in $level"
+  }
+  if { [[$inst getMaster] getName] eq $master } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend vacated [list [$box yMin] [$box xMin] [$box xMax]]
+  replace_cell [cell_by_name $name] [lindex [get_lib_cells */$master] 0]
+  lappend swapped $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts [format "eco: %d cells at the IR hot spot sized down, worst hold at FF %.2f ps" [expr {[llength $ir_sizes] / 2}] [worst_slack min]]
+
+# CFG CLOCK TREE
+# On the top routed for the RTL of commit 3cf1031, cfg_clk reached its
+# latest register 439.5 ps after the PLL pin at SS (limit 420 ps), with 11
+# leaf nets' registers over 380 ps (runs/top_rtl25.rst). Every buffer and
+# inverter of the cfg_clk tree, from the clock's test mux down to the leaves,
+# takes the fastest threshold voltage, which brings the whole tree earlier;
+# the clock splits below shorten its two longest leaf wires. The hold that
+# this costs on paths from cfg_clk registers is repaired by the hold step
+# below, which reads the timing after it.
+set cfg_tree_swaps 0
+set cfg_mux [get_cells -quiet u_clocking/u_cfg_tmux/u_ao]
+if { [llength $cfg_mux] != 1 } {
+  error "cfg_clk's test mux u_clocking/u_cfg_tmux/u_ao is not in $level"
+}
+set cfg_nets [list [[[sta::sta_to_db_inst $cfg_mux] findITerm Y] getNet]]
+set cfg_seen {}
+while { [llength $cfg_nets] > 0 } {
+  set net [lindex $cfg_nets 0]
+  set cfg_nets [lrange $cfg_nets 1 end]
+  if { [dict exists $cfg_seen [$net getName]] } {
+    continue
+  }
+  dict set cfg_seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { ![regexp {^((?:CK)?(?:BUF|INV)[^_]*)_ASAP7_75t_([A-Z]+)$} $master_name -> base flavour] } {
+      continue
+    }
+    if { $flavour ne [lindex $vt_tags end] } {
+      set cell [cell_by_name [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[lindex $vt_tags end]] 0]
+      lappend vt_swapped $inst
+      incr cfg_tree_swaps
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend cfg_nets [$output getNet]
+      }
+    }
+  }
+}
+if { $cfg_tree_swaps == 0 } {
+  error "no cfg_clk tree buffer found behind u_clocking/u_cfg_tmux/u_ao"
+}
+puts [format "eco: %d cfg_clk tree cells swapped to the fastest threshold voltage, %d nets, worst hold at FF %.2f ps" \
+  $cfg_tree_swaps [dict size $cfg_seen] [worst_slack min]]
+
+
+# PORT CLOCKS
+# The measure step's reset synchronizer feed and late branch swaps. The leaf
+# net that the split buffer leaves is routed again with the buffer's nets.
+lassign [move_reset_sync_clock] split_buffer leaf_net feed_net
+lappend swapped $split_buffer
+dict set touched [$leaf_net getName] $leaf_net
+set port_swaps [read_slacks $build/5_5_eco.port_vt_swaps.txt]
+dict for {name master} $port_swaps {
+  set cell [cell_by_name $name]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  lappend vt_swapped [sta::sta_to_db_inst $cell]
+}
+puts [format "eco: %s fed from %s, %d late port branch cells swapped, worst hold at FF %.2f ps" \
+  [$split_buffer getName] [$feed_net getName] [dict size $port_swaps] [worst_slack min]]
 set moved_drivers {}
 
 # Every cell in place is locked, so that legalization moves only the new cells.
@@ -929,23 +1295,6 @@ foreach inst [$block getInsts] {
 # USEFUL SKEW CHAINS
 # The measure step's chains, each placed at the centre of its registers.
 set inserted {}
-
-# PORT REGISTER CLOCKS
-# The measure step's buffers for late port registers.
-set file [open $build/5_5_eco.port_clocks.txt]
-set port_lines [split [read $file] "\n"]
-close $file
-foreach line $port_lines {
-  if { $line eq "" } {
-    continue
-  }
-  lassign $line index parent cell_name pin_names
-  set buffer [insert_port_clock_buffer $index $parent $pin_names $cell_name]
-  lappend inserted [sta::sta_to_db_inst $buffer]
-  puts [format "eco: %d port registers fed from %s by %s (%s)" [llength $pin_names] $parent [get_full_name $buffer] $cell_name]
-}
-puts [format "eco: port register buffers in, worst hold at FF %.2f ps" [worst_slack min]]
-
 set file [open $build/5_5_eco.useful_skew.txt]
 set skew_lines [split [read $file] "\n"]
 close $file
@@ -998,6 +1347,26 @@ foreach line $skew_lines {
 }
 puts [format "eco: %d useful skew buffers in %d chains, worst hold at FF %.2f ps" $skew_buffers \
   [llength [lsearch -all -not $skew_lines ""]] [worst_slack min]]
+
+# REPEATERS
+# The measure step's repeaters, at the same points.
+set file [open $build/5_5_eco.repeaters.txt]
+set repeater_lines [split [read $file] "\n"]
+close $file
+set repeaters 0
+foreach line $repeater_lines {
+  if { $line eq "" } {
+    continue
+  }
+  lassign $line index load_names
+  set buffer [insert_repeater $index $load_names]
+  if { $buffer eq "" } {
+    error "repeater $index of the measure step has no free point here"
+  }
+  lappend inserted [sta::sta_to_db_inst $buffer]
+  incr repeaters
+}
+puts [format "eco: %d repeaters, worst hold at FF %.2f ps" $repeaters [worst_slack min]]
 
 # CLOCK SPLITS
 # The tree builder left some leaf buffers up to 120 um from the registers
@@ -1093,12 +1462,10 @@ puts [format "eco: %d clock split buffers, worst hold at FF %.2f ps" $split_inde
 # the delay that it adds at FF, so the setup left at SS is estimated with
 # setup_ratio and the hold gained at SS with hold_ratio. No cell may leave the
 # estimated setup slack under setup_floor ps, and up to three cells go in a
-# chain. The second round aimed at 6 ps from 2 ps, and the crossbar's pins
-# into lanes 4 to 6 then read -8.2 ps at sign-off, since detailed routing
-# lengthened the lane trees' wires and so clocked the lanes about 9 ps later
-# at FF (clock_lane_tree_1_4 from 22.9 to 32.9 fF; runs/top_eco_round3.rst).
-# The third round takes endpoints under 4 ps, aims at 10 ps, and at
-# hold_aim_roomy ps where the setup slack is over roomy_setup ps.
+# chain. The third round takes endpoints under 4 ps, aims at 10 ps, and at
+# hold_aim_roomy ps where the setup slack is over roomy_setup ps, since each
+# round's detailed route moved hold by several ps after the editing session's
+# estimate (runs/top_rtl25_eco.rst).
 set hold_aim 10.0
 set hold_aim_roomy 15.0
 set roomy_setup 250.0
@@ -1119,6 +1486,31 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
                 -slack_max $hold_select] {
   dict set endpoints [get_full_name [get_property $path endpoint]] 1
 }
+
+# LANE INPUTS
+# The second round aimed the lanes' input pins 10 ps higher than the rest, at
+# 16 ps at FF, and after its route they read as low as -10.3 ps at sign-off
+# (u_lane1/xbar_data[18]), while 589 of them read under 15 ps. In sessions at
+# FF on the first and the second round's routed databases, the path from
+# u_crossbar/g_lane[1].data_q[18] into lane 1 lost 23.5 ps: the route of
+# every signal net again made its data wire shorter (47.5 to 32.0 ps), and
+# the router moved the clock trunk's wires to the lanes (clock_trunk_4 71.5
+# to 73.8 fF, clock_lane_tree_2_0 16.4 to 21.8 fF), which clocked lane 1 10.8
+# ps later. A lane input pin is therefore selected and aimed lane_hold_margin
+# ps higher; their setup at SS is over 300 ps.
+set lane_hold_margin 20.0
+set lane_inputs {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max [expr {$hold_select + $lane_hold_margin}]] {
+  set pin [get_property $path endpoint]
+  # An output port has no cell.
+  if { ![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1
+       && [get_property $cell ref_name] eq "bsm_lane" } {
+    dict set endpoints [get_full_name $pin] 1
+    dict set lane_inputs [get_full_name $pin] 1
+  }
+}
+puts "eco: [dict size $lane_inputs] lane input pins under [expr {$hold_select + $lane_hold_margin}] ps of hold slack at FF"
 dict for {pin_name slack} $hold_slow {
   dict set endpoints $pin_name 1
 }
@@ -1152,8 +1544,11 @@ foreach pin_name [dict keys $endpoints] {
   }
   set aim [expr {$setup_before >= $roomy_setup ? $hold_aim_roomy : $hold_aim}]
   set need [expr {$aim - $hold_before}]
+  if { [dict exists $lane_inputs $pin_name] } {
+    set need [expr {$aim + $lane_hold_margin - $hold_before}]
+  }
   if { [dict exists $hold_slow $pin_name] } {
-    set need [expr {max($need, ($hold_aim - [dict get $hold_slow $pin_name]) / $hold_ratio)}]
+    set need [expr {max($need, ($aim - [dict get $hold_slow $pin_name]) / $hold_ratio)}]
   }
   if { $setup_before < $setup_floor + $least_setup_cost } {
     puts [format "eco: %s hold %.2f setup %.2f ps has no room for a delay cell" $pin_name $hold_before $setup_before]
@@ -1198,7 +1593,7 @@ foreach pin_name [dict keys $endpoints] {
   puts [format "eco: %s %d cells hold %.2f to %.2f setup %.2f to %.2f ps (estimate)" $pin_name [llength $chain] \
     $hold_before [expr {$hold_before + $gained}] $setup_before $estimate]
 }
-puts "eco: $skipped endpoints left without a delay cell, $short short of $hold_aim ps at FF or SS"
+puts "eco: $skipped endpoints left without a delay cell, $short short of their aim at FF or SS"
 puts "eco: delay cells $cell_counts"
 puts [format "eco: delay cells in, unrouted, worst hold at FF %.2f ps" [worst_slack min]]
 
