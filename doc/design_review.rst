@@ -103,12 +103,12 @@ First review
      - Clock insertion missed 595 ps once the mux chain and the 5% late derate were counted.
      - serious
      - A derated budget of 130 + 225 + 30 + 165 ps, SLVT allowed in the mux chain and trunk, an ICGx8DC-class root gate and a pre-placed lane spine.
-     - Constraint graph script (budgets). The lane's spine could not be built (runs/lane_clock_tree.rst). Flat at SS the latest clock pin, the lockup latch scan_lockup_6_10, is 722.5 ps after the PLL pin (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). The row is open and followed under C1.
+     - Constraint graph script (budgets). The lane's spine could not be built (runs/lane_clock_tree.rst). Flat at SS the latest clock pin, u_tag_pipeline/staged_tile_y[1][0], is 719.5 ps after the PLL pin (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). The row is open and followed under C1.
    * - B2
      - The divider flop is an early core register, 470 ps ahead of the lanes.
      - moderate
      - No change. It is a clock generator and left out of the skew population. cfg registers sit at least 75 ps ahead of the core registers they exchange data with, with hold padding.
-     - Constraint graph script. Flat at SS the cfg_clk insertion is 421.9 ps (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). The row is open and followed under C3.
+     - Constraint graph script. Flat at SS the cfg_clk insertion is 417.0 ps against 420 ps (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). Closed with C3.
    * - B3
      - The lane area per instance was too low, so the lane row did not fit the die.
      - moderate
@@ -174,38 +174,38 @@ These cases were found by reading the first routed databases and their sign-off 
      - One TritonCTS tree over the 600 um band gave its ends long, late branches: flat at SS the latest register is 784.7 ps from the PLL pin and core-register skew 194.7 ps.
      - serious
      - A scripted trunk with matched taps under each lane and at the centre, local trees below each tap, and a budget per segment in the plan. It is built by ``TOP_TREE=top_taps``. Routed, it read 908.0 ps flat insertion and 276.7 ps skew at SS, because one crossbar gate's clock pin has 613 ps of slew, so it is not adopted.
-     - runs/top_clock_taps.rst and ``make -C flow top-tree-segments`` for the trunk. Flat at SS the insertion is 722.5 ps, latest at the lockup latch scan_lockup_6_10, and core-register skew is 182.4 ps at SS and 121.2 ps at FF against 100 ps (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). Open.
+     - runs/top_clock_taps.rst and ``make -C flow top-tree-segments`` for the trunk. Flat at SS the insertion is 719.5 ps, latest at u_tag_pipeline/staged_tile_y[1][0], and core-register skew is 178.9 ps at SS and 138.9 ps at FF against 100 ps (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). Open.
    * - C2
      - The lane's tree takes 235 to 272 ps from its pin against 165 ps planned, so the lane alone uses half of the 595 ps insertion limit.
      - serious
      - Leaf buffers under each row gate, sized gates and a tree only above the gates (209 ps latest, 157 ps mean at placement), now the lane's default (``LANE_TREE=lane_leaves``). The pixel port's valid registers have a leaf of their own, a gate drives up to 12 leaves, and the hold ECO also reads func_lo and scan_shift and splits data nets near the slew limit.
-     - runs/lane_clock_tree_study.rst, runs/lane_leaves_routed.rst (latest register 179.4 ps after the lane pin at SS, against 227.0 ps for the TritonCTS lane), runs/lane_leaves_adopted.rst (rebuilt: mean for the top 154.1 ps at SS, against 198.7 ps; its whole sign-off run ends in SIGNOFF PASS, setup +2.0 ps, hold +1.9 ps); the lane segment is inside the plan's 250 ps but above the 165 ps first planned
+     - runs/lane_clock_tree_study.rst, runs/lane_leaves_routed.rst (latest register 179.4 ps after the lane pin at SS, against 227.0 ps for the TritonCTS lane), runs/lane_leaves_adopted.rst (rebuilt: mean for the top 154.1 ps at SS, against 198.7 ps). The lane of commit f70395f, with its ECO stage and V1 repair, ends its whole sign-off run in SIGNOFF PASS with setup +2.6 ps and hold +1.1 ps (build/signoff/bsm_lane, runs/lane_v1_repair.rst); the lane segment is inside the plan's 250 ps but above the 165 ps first planned
    * - C3
      - cfg_clk reaches its registers at 491.8 ps (limit 420 ps), and the divider sat on the trunk's first buffer.
      - moderate
      - The divider group sits at the trunk's root buffer, and the cfg registers get leaf buffers below their root.
-     - runs/top_clock_taps.rst. Flat at SS the cfg_clk insertion is 421.9 ps against 420 ps. The latest register, u_cfg/epoch_copy[49][0], sits behind a clock split buffer (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). Open.
+     - runs/top_clock_taps.rst. Flat at SS the cfg_clk insertion is 417.0 ps against 420 ps, after the third ECO round gave the second round's clock splits on cfg_clk the fastest threshold voltage (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). Closed.
    * - C4
      - SRAM clock pins hung on register leaf nets added their load to those leaves: clock slew 137.9 ps (limit 60 ps) and port-register skew 60.7 ps in u_queue3.
      - moderate
      - Each SRAM has a clock driver of its own beside its pin in the default tree (SRAM clock slew at FF from 323 ps to at most 22 ps at global route). Moving the drivers up the tree to clock the SRAMs at the mean register arrival lost 31 ps of setup and was not kept; banks at the band's ends still arrive 140 to 250 ps after the mean at SS.
-     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst. Clock slew passes in every mode, worst 40.9 ps, after the second ECO round's 25 clock split buffers, so that part is closed. Port-register skew on core_clk is 97.7 ps at SS against 44.4 ps, worst at u_clocking/u_core_rst_sync/rst_n_out, and 299 of 897 port registers are over. The search queues' entry registers are port registers, and the tree clocks queues 0 and 1 about 60 ps before the mean and queues 3 and 4 about 70 ps after it (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). The third ECO round (``TOP_ECO=hold3``), which gives late port registers clock buffers of their own, is not the default and was not run on this top. Port-register skew is open.
+     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst. Clock slew passes in every mode, worst 40.0 ps, after the second ECO round's 25 clock split buffers, so that part is closed. Port-register skew on core_clk is 88.4 ps at SS against 44.4 ps (82.0 ps at TT, 78.8 ps at FF), worst at u_clocking/u_core_rst_sync/rst_n_out, and 279 of 897 port registers are over at SS. The third ECO round fed the synchronizer's split buffer ahead of its late leaf and brought queue 3's and queue 4's entry registers about 13 ps earlier, as far as their setup from the search ports allowed; the new wire to the synchronizer took as long as the old one and made the other leaves of its net later (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). Port-register skew is open.
    * - C5
      - Setup -132.8 ps in func_hi, with a 99 ps hold buffer on the worst launch, and 35 ps lost from global to detailed route.
      - serious
      - Parasitic estimates fitted to the extraction (not sourced by the flow yet); the tap tree takes most hold buffers away. The top's ECO stage makes the hold cells on failing setup paths plain buffers and gives their endpoints delay cells of their own (``TOP_ECO=hold``). After freeze, an input register on the AXI4 R channel takes m_axi_rid and the other R inputs off the read FIFO's entry gates (doc/plan.rst, Changes after freeze); the context SRAM's read path is not pipelined.
-     - runs/rc_fit.rst, runs/top_hold_eco.rst. Setup in func_hi at SS is -34.2 ps on 13 of 20,777 endpoints (TNS -0.11 ns). The worst path runs from srch0_req_valid into the cloned queue clock gate clone_1_u_queue0/g_entry[0].u_gate/u_icg, because the queues' gates are clocked early. Next come the tag pipeline's compare-to-pop paths into u_queue4/read_pointer and the grant, which a registered pop would remove, but that would be another RTL change after freeze. In func_lo setup is met with +28.4 ps at SS (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). The func_lo part is closed and the func_hi part is open.
+     - runs/rc_fit.rst, runs/top_hold_eco.rst. Setup in func_hi at SS is -3.4 ps on 4 of 20,777 endpoints (TNS -6.4 ps), after the third ECO round's useful skew on the cloned queue clock gates fed from the search ports. The worst path is the tag pipeline's compare_channel into the grant's entry_way, whose data cells all have the fastest threshold voltage; a registered pop would remove it, but that would be another RTL change after freeze. In func_lo setup is met with +28.5 ps at SS (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). The func_lo part is closed and the func_hi part is open.
    * - C6
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.
      - serious
-     - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gives +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells, now the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
-     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top reads -10.3 ps at FF on 45 endpoints, the crossbar's data into lane 1 (u_crossbar/g_lane[1].data_q into u_lane1), and -9.4 ps at SS and -8.7 ps at TT on 17 endpoints (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). These 17 are scan links between entries of the AXI4 R FIFO (u_fill/u_r_fifo), whose entry clocks lie 83 ps apart, and the second ECO round's hold step reads FF only. Flat FF hold is -12.5 ps (``make flat-timing``, build/flat_eco2, runs/top_rtl25_eco.rst). The top part is open.
+     - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gave +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells when it was adopted (runs/lane_hold_eco.rst); it is the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
+     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top reads -8.1 ps at FF on 3 endpoints, the tag pipeline's staged registers fed from queue 1, whose leaves the third ECO round's new branch to the reset synchronizer made about 18 ps later at FF; SS, TT and scan_shift hold are met (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). Flat FF hold is the same -8.1 ps (``make flat-timing``, build/flat_eco3). The top part is open.
    * - C7
      - 987 ps of slew at the fab test mux input and 716 ps at the test enables of gates that the tree builder cloned.
      - moderate
-     - scan_clk is buffered every 80 um to the fab test mux, and with the tree builder only above the gates no gate is cloned.
+     - scan_clk is buffered every 80 um to the fab test mux. In the tap tree (``TOP_TREE=top_taps``, not adopted) the tree builder runs only above the gates, so no gate is cloned; in the default flow, timing repair clones some of the queues' gates (``clone_1_u_queue0`` and others).
        In the default tree, repair_design now runs with the test pins free, which it skipped under case analysis (slew misses at global route from 174 pins to 42, worst 497 ps on bank read data).
-     - runs/top_clock_taps.rst, runs/top_sram_clocks.rst. Sign-off reads 14 pins over 320 ps at SS, 8 at TT and 7 at FF. The worst, u_bank6/bus_data[37]/D at 506.0 ps at SS, is a single load about 190 um from its BUFx24 driver, where the wire's resistance sets the slew (build/signoff/bsm_top, commit e5a949a, runs/top_rtl25_eco.rst). Open.
+     - runs/top_clock_taps.rst, runs/top_sram_clocks.rst. The third ECO round's 11 repeaters on long data wires took the pins over 320 ps at SS from 14 to 3; sign-off reads 3 at SS, 1 at TT and 1 at FF, worst u_bank6/bus_data[9]/D at 343.2 ps, none of them over the round's 300 ps selection before its route (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). Open.
    * - C8
      - The pending row for the targets file listed no miss.
      - minor

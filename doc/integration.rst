@@ -12,20 +12,20 @@ These notes give what chip integration needs to place, clock, power and test the
 Release
 -------
 
-These notes describe the databases whose views are committed in ``views/`` (commit 674449b):
+These notes describe the databases whose views are committed in ``views/`` (commit 7074278):
 
 * the lane, rebuilt with its hold ECO stage and the V1 corner repair (*Lane V1 corner repair*, views of commit f70395f);
-* the top, built from synthesis on the RTL of commit 3cf1031, which carries the four changes after freeze, then routed and taken through the flow's default two ECO rounds (``TOP_ECO=hold2``) with the flow scripts of commit d178340 (*Top on the RTL with the three latest changes after freeze*, *Top ECO rounds on the RTL of commit 3cf1031*).
+* the top, built from synthesis on the RTL of commit 3cf1031, which carries the four changes after freeze, then routed and taken through the flow's default three ECO rounds and threshold voltage touch-up (``TOP_ECO=hold3``) with the flow scripts of commit d00e3b4 (*Top on the RTL with the three latest changes after freeze*, *Top ECO rounds on the RTL of commit 3cf1031*, *Top ECO, third round on the RTL of commit 3cf1031*).
 
 The block is not signed off.
 The lane's whole sign-off run with ``--record`` at commit f70395f ends in SIGNOFF PASS with 28 checks (``build/signoff/bsm_lane``).
-The top's whole sign-off run with ``--record`` at commit e5a949a (``build/signoff/bsm_top``) ends in SIGNOFF OPEN.
+The top's whole sign-off run with ``--record`` at commit 7074278 (``build/signoff/bsm_top``) ends in SIGNOFF OPEN.
 Its 27 passing checks include drc on 397 of the die's 1,984 windows, lvs, routing, ir, crossings (13 of 13), power and rebuilt, and slack, clocks and electrical are open on the rows of ``signoff/pending`` (Open items).
-The lane's run is part of *Lane V1 corner repair*, and the top's is recorded in *Top ECO rounds on the RTL of commit 3cf1031*, section Whole run.
+The lane's run is part of *Lane V1 corner repair*, and the top's is recorded in *Top ECO, third round on the RTL of commit 3cf1031*, section Whole run.
 
-The figures below come from these runs and from the project's own scripts on the final netlists of both levels (``make flat-timing`` in ``build/flat_eco2``, ``make scan-shift``, ``make final-floorplan-check``, ``make idle-power``, ``make views-check``, ``make clock-switch``), unless a figure names another run.
-All but ``make clock-switch`` are recorded in *Top ECO rounds on the RTL of commit 3cf1031*, section Sign-off and the project's checks.
-The flow also holds a top clock tree from matched taps (``TOP_TREE=top_taps``) and a third and fourth ECO round (``TOP_ECO=hold3``, ``hold4``), and neither is in these databases.
+The figures below come from these runs and from the project's own scripts on the final netlists of both levels (``make flat-timing`` in ``build/flat_eco3``, ``make scan-shift``, ``make final-floorplan-check``, ``make idle-power``, ``make views-check``, ``make clock-switch``), unless a figure names another run.
+They are recorded in *Top ECO, third round on the RTL of commit 3cf1031*, section Sign-off and the project's checks.
+The flow also holds a top clock tree from matched taps (``TOP_TREE=top_taps``), which is not in these databases, and the retired third and fourth ECO rounds of the top of the machine before (``flow/scripts/retired``, last run at commit 679f95e).
 
 Outline and pins
 ----------------
@@ -142,33 +142,33 @@ The clock arrivals change with every routed top, so they stand together in this 
      - limit
      - source
    * - latest core clock pin after the selected PLL pin, flat over the top and eight lanes
-     - 722.5 ps from pll_hi_clk, 722.1 ps from pll_lo_clk
-     - 483.7 ps, 484.0 ps
+     - 719.5 ps from pll_hi_clk, 719.5 ps from pll_lo_clk
+     - 504.3 ps, 504.5 ps
      - 595 ps
      - ``make flat-timing``
    * - core-register skew over every lane and the top, flat
-     - 182.4 ps
-     - 121.2 ps
+     - 178.9 ps
+     - 138.9 ps
      - 100 ps
      - ``make flat-timing``
    * - latest cfg_clk register after the PLL pin, flat
-     - 421.9 ps
-     - 282.2 ps
+     - 417.0 ps
+     - 280.5 ps
      - 420 ps
      - ``make flat-timing``
    * - mean arrival from which sign-off measures port-register skew, func_hi, for core_clk, cfg_clk and fab_clk
-     - 541.8, 337.4 and 435.4 ps
-     - 369.6, 224.0 and 280.2 ps
+     - 541.7, 337.4 and 435.6 ps
+     - 369.5, 224.0 and 280.2 ps
      - none
      - top's sign-off run, clocks check
    * - pll_hi_clk to the earliest and latest register, top Liberty (rising)
-     - 53.3 to 646.7 ps
-     - 33.0 to 335.1 ps
+     - 53.3 to 672.1 ps
+     - 33.0 to 473.4 ps
      - none
      - ``views/bsm_top_slow.lib``, ``views/bsm_top_fast.lib``
    * - fab_clk to its registers, top Liberty (rising)
-     - 374.4 to 542.5 ps
-     - 248.7 to 361.0 ps
+     - 374.3 to 542.6 ps
+     - 248.7 to 360.8 ps
      - none
      - the same
    * - lane clock pin to the lane's registers, lane Liberty (rising)
@@ -184,10 +184,10 @@ The clock arrivals change with every routed top, so they stand together in this 
 
 ``make flat-timing`` times func_hi from pll_hi_clk and func_lo from pll_lo_clk.
 The PLL pins are 0.25 um apart, and the top's Liberty gives 53.3 ps from pll_hi_clk and 53.6 ps from pll_lo_clk to the mux synchronizers at SS.
-The latest flat clock pin is the scan lockup latch ``scan_lockup_6_10`` at SS and a register of lane 4 at FF.
-At SS the top Liberty's latest figure lies 75.8 ps below the flat one, and the difference was not traced.
+The latest flat clock pin is the tag pipeline's ``u_tag_pipeline/staged_tile_y[1][0]`` at SS and at FF.
+At SS the top Liberty's latest figure lies 47.4 ps below the flat one, and the difference was not traced.
 The top's Liberty models func_hi only, so it holds no insertion from pll_lo_clk to the core registers.
-Clock slew in the top is at most 40.9 ps (at TT, limit 60 ps) in the top's sign-off run.
+Clock slew in the top is at most 40.0 ps (at TT, limit 60 ps) in the top's sign-off run.
 
 Balancing the search engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ Balancing the search engines
 The engines are clocked from core_clk_out, so they switch rate together with the block.
 The search ports are timed against core_clk, which core_clk_out forwards, and their delays count from the clock arrival at one top register, ``u_queue6/g_entry[3].word_q[15]``.
 The sign-off constraints take, at each corner, the register nearest the mean core-register arrival.
-The hand-off SDC names this one because its arrivals come within 2.00 ps of those picks at SS and FF in func_hi, and within 1.86 ps in func_lo (header of ``views/bsm_top.func_hi.sdc`` and ``views/bsm_top.func_lo.sdc``).
+The hand-off SDC names this one because its arrivals come within 1.81 ps of those picks at SS and FF in func_hi and in func_lo (header of ``views/bsm_top.func_hi.sdc`` and ``views/bsm_top.func_lo.sdc``).
 Each side of a search port then gets 40% of the core period, 355.6 ps in func_hi and 533.3 ps in func_lo, provided that the engine's registers are clocked at that same arrival, which is close to the core_clk mean in the table above.
 
 core_clk_out leaves the core root ahead of the block's tree, so the engine's tree from the core_clk_out pin must add the difference between the pin's arrival and the reference register's.
@@ -240,7 +240,7 @@ Stopping pll_lo_clk in func_hi is not specified and was not tested.
    * - static phases at the mux output, func_hi at SS
      - 441.5 ps high, 430.9 ps low (limit 417.8 ps)
    * - register pulse width at SS and FF in both functional modes
-     - pass, least slack 327.3 ps
+     - pass, least slack 328.3 ps
    * - synchronizer resolution time, stage 1 to stage 2 at SS
      - 773.6 ps in the pll_hi branch, 1,204.8 ps in the pll_lo branch
 
@@ -322,15 +322,15 @@ Power is at the typical corner (0.7 V) on the testbench's workload, in which all
      - run
    * - func_hi, workload
      - block total as the sign-off command counts it
-     - 152.8 mW
+     - 153.0 mW
      - top's sign-off run
    * - func_hi, workload
      - standard cells of the top and eight lanes
-     - 112.2 mW
+     - 112.4 mW
      - ``make idle-power``
    * - func_hi, idle, both PLLs running
      - standard cells of the top and eight lanes
-     - 10.16 mW, 9.1% of full load (limit 15%)
+     - 10.18 mW, 9.1% of full load (limit 15%)
      - ``make idle-power``
    * - func_hi, workload
      - one lane
@@ -375,7 +375,7 @@ The specification allows 3% static drop per rail and shares it between the level
      - lane's sign-off run
    * - bsm_top
      - 2.0%
-     - 1.94% VDD (13.6 mV), 1.71% VSS (12.0 mV)
+     - 1.99% VDD (13.9 mV), 1.72% VSS (12.0 mV)
      - top's sign-off run
 
 The sign-off command feeds each net at its M9 pins with an ideal supply, at the workload's power with the SRAM power above.
@@ -420,7 +420,7 @@ The lane's abstract, Liberty and hand-off SDC are those the top was built and ch
 They serve an integrator who times the top's netlist with the lanes as blocks. The top's own views are enough to place the block.
 
 ``make views-check`` reads each hand-off SDC in OpenSTA with only the Liberty, netlist and SPEF, and compares it with the sign-off constraints on the final database at SS and FF.
-On the committed views it fails. The worst setup slack differs in 10 of the 12 level, mode and corner cases, against the check's 0.1 ps:
+On the committed views it fails. The worst setup slack differs in 9 of the 12 level, mode and corner cases, against the check's 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -432,17 +432,17 @@ On the committed views it fails. The worst setup slack differs in 10 of the 12 l
      - 0.22 ps
      - 0.14 ps
    * - bsm_top, func_hi
-     - 0.17 ps
-     - 2.00 ps
+     - agrees
+     - 1.35 ps
    * - bsm_top, func_lo
-     - 0.34 ps
-     - 0.70 ps
+     - 0.37 ps
+     - 0.68 ps
    * - bsm_top, scan_shift
      - agrees
      - agrees
 
 Hold agrees in all twelve cases.
-The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, and in the top that register lies up to 2.00 ps from sign-off's picks.
+The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, and in the top that register lies up to 1.81 ps from sign-off's picks.
 
 Limitations
 -----------
@@ -460,12 +460,11 @@ Open items
 
 Each item below stands in ``signoff/pending`` with its figure.
 
-* Top setup in func_hi at SS is -34.2 ps on 13 of 20,777 endpoints (TNS -0.11 ns) in the top's sign-off run. The worst path runs from srch0_req_valid into a cloned queue clock gate, and the tag pipeline's compare-to-pop paths follow. func_lo meets setup (+28.4 ps at SS).
-* Top hold is -10.3 ps at FF on 45 endpoints, on the crossbar's data into lane 1, and -9.4 ps at SS and -8.7 ps at TT on 17 scan links in the AXI4 R FIFO (top's sign-off run). Flat timing reads FF hold at -12.5 ps, on the crossbar's data into lane 3 (``make flat-timing``).
-* Data slew exceeds 320 ps on 14 pins at SS (worst 506.0 ps at ``u_bank6/bus_data[37]/D``), 8 at TT and 7 at FF (top's sign-off run).
-* One pin exceeds the capacitance limit, ``hold24045/Y`` at 25.2 fF against 23.04 fF (top's sign-off run).
-* The core_clk port registers lie up to 97.7 ps from the mean at SS (limit 44.4 ps), 299 of the 897 beyond it, and up to 81.9 ps at TT and 72.4 ps at FF (top's sign-off run).
-* Core clock insertion and core-register skew miss their limits at SS, skew also at FF, and cfg_clk insertion misses its limit at SS (table in Insertion delays, ``make flat-timing``).
+* Top setup in func_hi at SS is -3.4 ps on 4 of 20,777 endpoints (TNS -6.4 ps) in the top's sign-off run: the tag pipeline's compare_channel into the grant, and the context port's state into the tag pipeline's compare registers. func_lo meets setup (+28.5 ps at SS).
+* Top hold is -8.1 ps at FF on 3 endpoints in func_hi and func_lo, the tag pipeline's staged registers fed from queue 1 (top's sign-off run); SS, TT and scan_shift meet hold. Flat timing reads the same FF hold (``make flat-timing``).
+* Data slew exceeds 320 ps on 3 pins at SS (worst 343.2 ps at ``u_bank6/bus_data[9]/D``), 1 at TT and 1 at FF (top's sign-off run).
+* The core_clk port registers lie up to 88.4 ps from the mean at SS (limit 44.4 ps), 279 of the 897 beyond it, and up to 82.0 ps at TT and 78.8 ps at FF (top's sign-off run).
+* Core clock insertion misses its limit at SS and core-register skew at SS and FF (table in Insertion delays, ``make flat-timing``); cfg_clk insertion meets its limit.
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2, 4 and 6, but 127.98 on seeds 3 and 5 (run record *Grant phase alignment*, section *Current RTL*).
 * The hand-off SDCs fail ``make views-check`` (Views).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.

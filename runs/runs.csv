@@ -51,3 +51,4 @@ lane_leaves_adopted,bsm_lane,first build: final with leaf buffers and the pixel 
 lane_leaves_adopted,bsm_lane,second build: final with a leaf under the valid registers' stand-in and up to 12 leaves a gate; hold ECO (200 cells) and its slew step (1 buffer); flow final reports; 0 router violations,2.0,0,1.9,0,0,not recorded
 top_rebuild_leaf_lane,bsm_top,tree stage on the leaf-buffer lane and the RTL with the R channel register (setup repair at the tree stage),-80.0,-7279,not run,not run,not run,not recorded
 top_rebuild_leaf_lane,bsm_top,global route with setup and hold repair on the leaf-buffer lane and the RTL with the R channel register (1365 hold buffers),-192.8,-57106,-42.1,0,not run,not recorded
+top_rtl25_eco3,bsm_top,third ECO round (11 repeaters; 35 clock cells of late port branches and 2 cfg_clk split buffers to SLVT; 8 useful skew buffers; 1059 delay cells) and threshold voltage touch-up; flow final reports; 0 router violations,-3.4,-6.4,-8.1,not run,0,not recorded

@@ -971,10 +971,11 @@ if { $::env(ECO_STEP) eq "measure" } {
       if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
         continue
       }
-      # Sign-off times the lanes flat, so the slew that a lane's timing view
-      # gives its input pins is no pin of its own; nor does it judge the
-      # SRAMs' pins. A net with such a load takes a repeater only for the
-      # capacitance at its driver (hold24045 to u_bank3's SRAM).
+      # None of sign-off's 14 slew misses after the second round was a lane's
+      # or an SRAM's pin, while this session reads up to 693 ps at lanes'
+      # input pins, from their timing views. A net with such a load takes a
+      # repeater only for the capacitance at its driver (hold24045 to
+      # u_bank3's SRAM).
       if { $kind eq "max_slew" } {
         set macro_load 0
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
