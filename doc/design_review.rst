@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, and a s
 Each row gives the failing case that was shown, its severity, the fix now in the plan or the specification, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 A row whose test does not exist yet says so.
-Figures for the top are read on the top synthesized from the RTL of commit 3cf1031, routed and taken through the flow's two default ECO rounds (``TOP_ECO=hold2``, flow scripts of commit d178340).
+Figures for the top are read on the top synthesized from the RTL of commit 3cf1031, routed and taken through the flow's default three ECO rounds and threshold voltage touch-up (``TOP_ECO=hold3``, flow scripts of commit d00e3b4).
 
 First review
 ------------
@@ -118,7 +118,7 @@ First review
      - A 1.5%/1.5% IR-drop split gave the top too little.
      - moderate
      - 1.0% in the lane and 2.0% at the top, an M8/M9 mesh at the top with stated sources.
-     - signoff ir: lane 0.25% (build/signoff/bsm_lane, commit f70395f), top 1.94% on VDD and 1.71% on VSS (sign-off groups build/signoff/top_eco2_quick at commit 674449b, runs/top_rtl25_eco.rst), both within the top's 2.0%, after the second ECO round resized the core clock's delay buffer at the former hot spot; closed.
+     - signoff ir: lane 0.25% (build/signoff/bsm_lane, commit f70395f), top 1.99% on VDD and 1.72% on VSS (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst), both within the top's 2.0%; the maximum lies at the core clock's delay buffer that the second ECO round resized (1.94% after that round); closed.
 
 Second review
 -------------
