@@ -165,3 +165,4 @@ Next
 
 - Take the reset synchronizer's split buffer back to its leaf, or give the branch from net22752 a buffer of its own halfway, so that net22752's other leaves come back; the measuring session times a new connection without its wire, so such a change needs a reading after the route.
 - The four setup endpoints and the three slew pins need sizing or a repeater, and so a route.
+- In a session of the flow's own on the final database after this record's runs, swapping clkbuf_leaf_21_net601_regs (a leaf below net22752) to the fastest threshold voltage read FF hold -4.19 ps against -8.05 ps, with SS setup unchanged at -3.38 ps; swapping the other leaves below net22752 as well made FF hold or SS setup worse (clkbuf_leaf_20 to -8.24 ps of hold, clkbuf_leaf_25 to -3.54 ps of setup). That swap needs no wire and was not made here, since a sign-off run with the project's checks on the changed netlist did not fit this session.
