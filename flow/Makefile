@@ -38,7 +38,7 @@ LANE_ECO ?= hold
 routed_bsm_lane := $(if $(filter hold,$(LANE_ECO)),5_3_eco,5_2_route)
 # The top's final stage reads its routed database, or with TOP_ECO=hold the
 # hold ECO made on it (flow/scripts/top_eco.tcl), with TOP_ECO=hold2 the
-# second ECO round made on that (flow/scripts/top_eco2.tcl), the default, or
+# second ECO round made on that (flow/scripts/top_eco2.tcl), or
 # with TOP_ECO=hold3, the default, the third round made on the second's
 # (flow/scripts/top_eco3.tcl) and a threshold voltage touch-up on that, which
 # changes no wire (flow/scripts/top_vt_touch.tcl). The third round is the
