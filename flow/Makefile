@@ -43,10 +43,11 @@ routed_bsm_lane := $(if $(filter hold,$(LANE_ECO)),5_3_eco,5_2_route)
 # and a threshold voltage touch-up on that, which changes no wire
 # (flow/scripts/top_vt_touch.tcl), or with TOP_ECO=hold4, the default, the
 # fourth round made on the touched-up third (flow/scripts/top_eco4.tcl with
-# flow/scripts/clock_eco4.tcl). The fourth round is the default because the
+# flow/scripts/clock_eco4.tcl) and a threshold voltage touch-up on that
+# (flow/scripts/top_vt_touch4.tcl). The fourth round is the default because the
 # README's top figures come from its database (runs/top_rtl25_eco4.rst).
 TOP_ECO ?= hold4
-routed_bsm_top := $(if $(filter hold4,$(TOP_ECO)),5_7_eco,$(if $(filter hold3,$(TOP_ECO)),5_6_vt,$(if $(filter hold2,$(TOP_ECO)),5_4_eco,$(if $(filter hold,$(TOP_ECO)),5_3_eco,5_2_route))))
+routed_bsm_top := $(if $(filter hold4,$(TOP_ECO)),5_8_vt,$(if $(filter hold3,$(TOP_ECO)),5_6_vt,$(if $(filter hold2,$(TOP_ECO)),5_4_eco,$(if $(filter hold,$(TOP_ECO)),5_3_eco,5_2_route))))
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk \
@@ -77,7 +78,7 @@ stamp = mkdir -p $(@D) && \
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views \
 	lane-placed-views lane-timing lane-final-timing lane-picture lane-routed-picture lane-congestion \
-	top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-vt-touch top-eco4 top-final top-gds \
+	top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-vt-touch top-eco4 top-vt-touch4 top-final top-gds \
 	top-timing top-tree-segments top-final-segments top-final-timing top-picture top-routed-picture top-congestion pictures clean
 
 lane-synth: $(LANE)/1_synth.v
@@ -93,6 +94,7 @@ top-eco2: $(TOP)/5_4_eco.odb
 top-eco3: $(TOP)/5_5_eco.odb
 top-vt-touch: $(TOP)/5_6_vt.odb
 top-eco4: $(TOP)/5_7_eco.odb
+top-vt-touch4: $(TOP)/5_8_vt.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 lane-views: $(LANE_VIEWS)
@@ -304,6 +306,18 @@ $(TOP)/5_7_eco.odb: $(TOP)/5_7_eco.inputs
 	$(call stage,bsm_top,top_eco4,CORNERS=slow ECO_STEP=extract MODE_SDC=$(MODE_SDC_DIR)/bsm_top.func_hi.sdc,.extract)
 	$(call stage,bsm_top,top_eco4,CORNERS=slow ECO_STEP=measure MODE_SDC=$(MODE_SDC_DIR)/bsm_top.func_hi.sdc,.measure)
 	$(call stage,bsm_top,top_eco4,CORNERS=fast ECO_STEP=edit MODE_SDC=$(MODE_SDC_DIR)/bsm_top.func_hi.sdc)
+
+# TOP THRESHOLD VOLTAGE TOUCH-UP AFTER THE FOURTH ROUND
+# Extraction, a measuring session at SS and an editing session at FF on the
+# fourth round's routed database; no wire changes.
+$(TOP)/5_8_vt.inputs: $(TOP)/5_7_eco.odb scripts/top_vt_touch4.tcl scripts/common.tcl \
+		$(flow_sdc_bsm_top) $(MODE_SDC_DIR)/bsm_top.func_hi.sdc $(LANE_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/5_8_vt.odb: $(TOP)/5_8_vt.inputs
+	$(call stage,bsm_top,top_vt_touch4,CORNERS=slow ECO_STEP=extract MODE_SDC=$(MODE_SDC_DIR)/bsm_top.func_hi.sdc,.extract)
+	$(call stage,bsm_top,top_vt_touch4,CORNERS=slow ECO_STEP=measure MODE_SDC=$(MODE_SDC_DIR)/bsm_top.func_hi.sdc,.measure)
+	$(call stage,bsm_top,top_vt_touch4,CORNERS=fast ECO_STEP=edit MODE_SDC=$(MODE_SDC_DIR)/bsm_top.func_hi.sdc)
 
 # LANE VIEWS
 # From the routed lane, one session per corner, because a view written with
