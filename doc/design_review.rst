@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, and a s
 Each row gives the failing case that was shown, its severity, the fix now in the plan or the specification, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 A row whose test does not exist yet says so.
-Figures for the top are read on the top synthesized from the RTL of commit 3cf1031, routed and taken through the flow's default three ECO rounds and threshold voltage touch-up (``TOP_ECO=hold3``, flow scripts of commit d00e3b4).
+Figures for the top are read on the top synthesized from the RTL of commit 3cf1031, routed and taken through the flow's default four ECO rounds with a threshold voltage touch-up after the third and after the fourth (``TOP_ECO=hold4``, flow scripts of commit 3ad3032); its whole sign-off run with ``--record`` (build/signoff/bsm_top, commit d6d717e) ends in SIGNOFF PASS.
 
 First review
 ------------
@@ -103,12 +103,12 @@ First review
      - Clock insertion missed 595 ps once the mux chain and the 5% late derate were counted.
      - serious
      - A derated budget of 130 + 225 + 30 + 165 ps, SLVT allowed in the mux chain and trunk, an ICGx8DC-class root gate and a pre-placed lane spine.
-     - Constraint graph script (budgets). The lane's spine could not be built (runs/lane_clock_tree.rst). Flat at SS the latest clock pin, u_tag_pipeline/staged_tile_y[1][0], is 719.5 ps after the PLL pin (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). The row is open and followed under C1.
+     - Constraint graph script (budgets). The lane's spine could not be built (runs/lane_clock_tree.rst). Flat at SS the latest clock pin, the scan lockup latch scan_lockup_5_8, is 697.5 ps after the PLL pin (``make flat-timing``, build/flat_eco4, runs/top_rtl25_eco4.rst). The row is open and followed under C1.
    * - B2
      - The divider flop is an early core register, 470 ps ahead of the lanes.
      - moderate
      - No change. It is a clock generator and left out of the skew population. cfg registers sit at least 75 ps ahead of the core registers they exchange data with, with hold padding.
-     - Constraint graph script. Flat at SS the cfg_clk insertion is 417.0 ps against 420 ps (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). Closed with C3.
+     - Constraint graph script. Flat at SS the cfg_clk insertion is 416.6 ps against 420 ps (``make flat-timing``, build/flat_eco4, runs/top_rtl25_eco4.rst). Closed with C3.
    * - B3
      - The lane area per instance was too low, so the lane row did not fit the die.
      - moderate
@@ -118,7 +118,7 @@ First review
      - A 1.5%/1.5% IR-drop split gave the top too little.
      - moderate
      - 1.0% in the lane and 2.0% at the top, an M8/M9 mesh at the top with stated sources.
-     - signoff ir: lane 0.25% (build/signoff/bsm_lane, commit f70395f), top 1.99% on VDD and 1.72% on VSS (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst), both within the top's 2.0%; the maximum lies at the core clock's delay buffer that the second ECO round resized (1.94% after that round); closed.
+     - signoff ir: lane 0.25% (build/signoff/bsm_lane, commit f70395f), top 1.99% on VDD and 1.72% on VSS (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst), both within the top's 2.0%; the maximum lies at the core clock's delay buffer that the second ECO round resized (1.94% after that round); closed.
 
 Second review
 -------------
@@ -174,7 +174,7 @@ These cases were found by reading the first routed databases and their sign-off 
      - One TritonCTS tree over the 600 um band gave its ends long, late branches: flat at SS the latest register is 784.7 ps from the PLL pin and core-register skew 194.7 ps.
      - serious
      - A scripted trunk with matched taps under each lane and at the centre, local trees below each tap, and a budget per segment in the plan. It is built by ``TOP_TREE=top_taps``. Routed, it read 908.0 ps flat insertion and 276.7 ps skew at SS, because one crossbar gate's clock pin has 613 ps of slew, so it is not adopted.
-     - runs/top_clock_taps.rst and ``make -C flow top-tree-segments`` for the trunk. Flat at SS the insertion is 719.5 ps, latest at u_tag_pipeline/staged_tile_y[1][0], and core-register skew is 178.9 ps at SS and 138.9 ps at FF against 100 ps (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). Open.
+     - runs/top_clock_taps.rst and ``make -C flow top-tree-segments`` for the trunk. Flat at SS the insertion is 697.5 ps, latest at the scan lockup latch scan_lockup_5_8 (478.1 ps at FF, latest at u_tag_pipeline/staged_tile_y[1][0]), and core-register skew is 154.5 ps at SS and 108.5 ps at FF against 100 ps (``make flat-timing``, build/flat_eco4, runs/top_rtl25_eco4.rst). Open.
    * - C2
      - The lane's tree takes 235 to 272 ps from its pin against 165 ps planned, so the lane alone uses half of the 595 ps insertion limit.
      - serious
@@ -184,28 +184,28 @@ These cases were found by reading the first routed databases and their sign-off 
      - cfg_clk reaches its registers at 491.8 ps (limit 420 ps), and the divider sat on the trunk's first buffer.
      - moderate
      - The divider group sits at the trunk's root buffer, and the cfg registers get leaf buffers below their root.
-     - runs/top_clock_taps.rst. Flat at SS the cfg_clk insertion is 417.0 ps against 420 ps, after the third ECO round gave the second round's clock splits on cfg_clk the fastest threshold voltage (``make flat-timing``, build/flat_eco3, runs/top_rtl25_eco3.rst). Closed.
+     - runs/top_clock_taps.rst. Flat at SS the cfg_clk insertion is 416.6 ps against 420 ps, after the third ECO round gave the second round's clock splits on cfg_clk the fastest threshold voltage (``make flat-timing``, build/flat_eco4, runs/top_rtl25_eco4.rst). Closed.
    * - C4
      - SRAM clock pins hung on register leaf nets added their load to those leaves: clock slew 137.9 ps (limit 60 ps) and port-register skew 60.7 ps in u_queue3.
      - moderate
      - Each SRAM has a clock driver of its own beside its pin in the default tree (SRAM clock slew at FF from 323 ps to at most 22 ps at global route). Moving the drivers up the tree to clock the SRAMs at the mean register arrival lost 31 ps of setup and was not kept; banks at the band's ends still arrive 140 to 250 ps after the mean at SS.
-     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst. Clock slew passes in every mode, worst 40.0 ps, after the second ECO round's 25 clock split buffers, so that part is closed. Port-register skew on core_clk is 88.4 ps at SS against 44.4 ps (82.0 ps at TT, 78.8 ps at FF), worst at u_clocking/u_core_rst_sync/rst_n_out, and 279 of 897 port registers are over at SS. The third ECO round fed the synchronizer's split buffer ahead of its late leaf and brought queue 3's and queue 4's entry registers about 13 ps earlier, as far as their setup from the search ports allowed; the new wire to the synchronizer took as long as the old one and made the other leaves of its net later (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). Port-register skew is open.
+     - runs/top_sram_clocks.rst, runs/top_clock_taps.rst. Clock slew passes in every mode, worst 40.8 ps, after the second ECO round's 25 clock split buffers. Port-register skew on core_clk passes at every corner: 41.3 ps at SS, 33.1 ps at TT and 32.1 ps at FF against 44.4 ps, after the fourth ECO round gave the core reset synchronizer a clock feed of its own from the queues' tree, took a tree delay buffer out ahead of queue 3 and of queue 4, moved queue 0's and queue 1's early gates one stage later, and its touch-up gave queue 3's two clock buffers the fastest threshold voltage (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst). Closed.
    * - C5
      - Setup -132.8 ps in func_hi, with a 99 ps hold buffer on the worst launch, and 35 ps lost from global to detailed route.
      - serious
      - Parasitic estimates fitted to the extraction (not sourced by the flow yet); the tap tree takes most hold buffers away. The top's ECO stage makes the hold cells on failing setup paths plain buffers and gives their endpoints delay cells of their own (``TOP_ECO=hold``). After freeze, an input register on the AXI4 R channel takes m_axi_rid and the other R inputs off the read FIFO's entry gates (doc/plan.rst, Changes after freeze); the context SRAM's read path is not pipelined.
-     - runs/rc_fit.rst, runs/top_hold_eco.rst. Setup in func_hi at SS is -3.4 ps on 4 of 20,777 endpoints (TNS -6.4 ps), after the third ECO round's useful skew on the cloned queue clock gates fed from the search ports. The worst path is the tag pipeline's compare_channel into the grant's entry_way, whose data cells all have the fastest threshold voltage; a registered pop would remove it, but that would be another RTL change after freeze. In func_lo setup is met with +28.5 ps at SS (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). The func_lo part is closed and the func_hi part is open.
+     - runs/rc_fit.rst, runs/top_hold_eco.rst. Setup passes in every mode: +1.0 ps in func_hi at SS and +27.3 ps in func_lo at SS, after the fourth ECO round (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst). Closed.
    * - C6
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.
      - serious
      - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gave +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells when it was adopted (runs/lane_hold_eco.rst); it is the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
-     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top reads -8.1 ps at FF on 3 endpoints, the tag pipeline's staged registers fed from queue 1, whose leaves the third ECO round's new branch to the reset synchronizer made about 18 ps later at FF; SS, TT and scan_shift hold are met (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). Flat FF hold is the same -8.1 ps (``make flat-timing``, build/flat_eco3). The top part is open.
+     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top meets hold in every mode and corner: +1.9 ps at FF, +4.7 ps at SS, +4.9 ps at TT, after the fourth ECO round took the reset synchronizer's branch off the net whose leaves clock the tag pipeline's staged registers (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst). Flat FF hold is +1.1 ps, the lane's own (``make flat-timing``, build/flat_eco4). Closed.
    * - C7
      - 987 ps of slew at the fab test mux input and 716 ps at the test enables of gates that the tree builder cloned.
      - moderate
      - scan_clk is buffered every 80 um to the fab test mux. In the tap tree (``TOP_TREE=top_taps``, not adopted) the tree builder runs only above the gates, so no gate is cloned; in the default flow, timing repair clones some of the queues' gates (``clone_1_u_queue0`` and others).
        In the default tree, repair_design now runs with the test pins free, which it skipped under case analysis (slew misses at global route from 174 pins to 42, worst 497 ps on bank read data).
-     - runs/top_clock_taps.rst, runs/top_sram_clocks.rst. The third ECO round's 11 repeaters on long data wires took the pins over 320 ps at SS from 14 to 3; sign-off reads 3 at SS, 1 at TT and 1 at FF, worst u_bank6/bus_data[9]/D at 343.2 ps, none of them over the round's 300 ps selection before its route (build/signoff/bsm_top, commit 7074278, runs/top_rtl25_eco3.rst). Open.
+     - runs/top_clock_taps.rst, runs/top_sram_clocks.rst. The third ECO round's 11 repeaters on long data wires took the pins over 320 ps at SS from 14 to 3, and the fourth round's sizing and 12 repeaters, selected from 270 ps, took the rest: sign-off reads no pin over 320 ps at any corner, worst 308.1 ps at SS (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst). Closed.
    * - C8
      - The pending row for the targets file listed no miss.
      - minor

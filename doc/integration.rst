@@ -12,19 +12,19 @@ These notes give what chip integration needs to place, clock, power and test the
 Release
 -------
 
-These notes describe the databases whose views are committed in ``views/`` (commit 7074278):
+These notes describe the databases whose views are committed in ``views/`` (commit 3ad3032):
 
 * the lane, rebuilt with its hold ECO stage and the V1 corner repair (*Lane V1 corner repair*, views of commit f70395f);
-* the top, built from synthesis on the RTL of commit 3cf1031, which carries the four changes after freeze, then routed and taken through the flow's default three ECO rounds and threshold voltage touch-up (``TOP_ECO=hold3``) with the flow scripts of commit d00e3b4 (*Top on the RTL with the three latest changes after freeze*, *Top ECO rounds on the RTL of commit 3cf1031*, *Top ECO, third round on the RTL of commit 3cf1031*).
+* the top, built from synthesis on the RTL of commit 3cf1031, which carries the four changes after freeze, then routed and taken through the flow's default four ECO rounds with a threshold voltage touch-up after the third and after the fourth (``TOP_ECO=hold4``) with the flow scripts of commit 3ad3032 (*Top on the RTL with the three latest changes after freeze*, *Top ECO rounds on the RTL of commit 3cf1031*, *Top ECO, third round on the RTL of commit 3cf1031*, *Top ECO, fourth round on the RTL of commit 3cf1031*).
 
-The block is not signed off.
+Both levels are signed off by the sign-off command; no release has been made.
 The lane's whole sign-off run with ``--record`` at commit f70395f ends in SIGNOFF PASS with 28 checks (``build/signoff/bsm_lane``).
-The top's whole sign-off run with ``--record`` at commit 7074278 (``build/signoff/bsm_top``) ends in SIGNOFF OPEN.
-Its 27 passing checks include drc on 397 of the die's 1,984 windows, lvs, routing, ir, crossings (13 of 13), power and rebuilt, and slack, clocks and electrical are open on the rows of ``signoff/pending`` (Open items).
-The lane's run is part of *Lane V1 corner repair*, and the top's is recorded in *Top ECO, third round on the RTL of commit 3cf1031*, section Whole run.
+The top's whole sign-off run with ``--record`` at commit d6d717e (``build/signoff/bsm_top``) ends in SIGNOFF PASS with 30 checks, among them slack, clocks, electrical, drc on 397 of the die's 1,984 windows, lvs, routing, ir, crossings (13 of 13), power and rebuilt.
+The project's own targets for flat clock insertion and core-register skew, and its hand-off SDC check, are not met (Open items).
+The lane's run is part of *Lane V1 corner repair*, and the top's is recorded in *Top ECO, fourth round on the RTL of commit 3cf1031*, section Whole run.
 
-The figures below come from these runs and from the project's own scripts on the final netlists of both levels (``make flat-timing`` in ``build/flat_eco3``, ``make scan-shift``, ``make final-floorplan-check``, ``make idle-power``, ``make views-check``, ``make clock-switch``), unless a figure names another run.
-They are recorded in *Top ECO, third round on the RTL of commit 3cf1031*, section Sign-off and the project's checks.
+The figures below come from these runs and from the project's own scripts on the final netlists of both levels (``make flat-timing`` in ``build/flat_eco4``, ``make scan-shift``, ``make final-floorplan-check``, ``make idle-power``, ``make views-check``, ``make clock-switch``), unless a figure names another run.
+They are recorded in *Top ECO, fourth round on the RTL of commit 3cf1031*, section Sign-off and the project's checks.
 The flow also holds a top clock tree from matched taps (``TOP_TREE=top_taps``), which is not in these databases, and the retired third and fourth ECO rounds of the top of the machine before (``flow/scripts/retired``, last run at commit 679f95e).
 
 Outline and pins
@@ -142,33 +142,33 @@ The clock arrivals change with every routed top, so they stand together in this 
      - limit
      - source
    * - latest core clock pin after the selected PLL pin, flat over the top and eight lanes
-     - 719.5 ps from pll_hi_clk, 719.5 ps from pll_lo_clk
-     - 504.3 ps, 504.5 ps
+     - 697.5 ps from pll_hi_clk, 697.0 ps from pll_lo_clk
+     - 478.1 ps, 478.4 ps
      - 595 ps
      - ``make flat-timing``
    * - core-register skew over every lane and the top, flat
-     - 178.9 ps
-     - 138.9 ps
+     - 154.5 ps
+     - 108.5 ps
      - 100 ps
      - ``make flat-timing``
    * - latest cfg_clk register after the PLL pin, flat
-     - 417.0 ps
-     - 280.5 ps
+     - 416.6 ps
+     - 280.2 ps
      - 420 ps
      - ``make flat-timing``
    * - mean arrival from which sign-off measures port-register skew, func_hi, for core_clk, cfg_clk and fab_clk
-     - 541.7, 337.4 and 435.6 ps
-     - 369.5, 224.0 and 280.2 ps
+     - 540.5, 337.6 and 436.9 ps
+     - 368.5, 224.2 and 281.4 ps
      - none
      - top's sign-off run, clocks check
    * - pll_hi_clk to the earliest and latest register, top Liberty (rising)
-     - 53.3 to 672.1 ps
-     - 33.0 to 473.4 ps
+     - 53.5 to 644.1 ps
+     - 33.2 to 329.6 ps
      - none
      - ``views/bsm_top_slow.lib``, ``views/bsm_top_fast.lib``
    * - fab_clk to its registers, top Liberty (rising)
-     - 374.3 to 542.6 ps
-     - 248.7 to 360.8 ps
+     - 376.0 to 544.2 ps
+     - 250.0 to 362.3 ps
      - none
      - the same
    * - lane clock pin to the lane's registers, lane Liberty (rising)
@@ -187,22 +187,22 @@ The PLL pins are 0.25 um apart, and the top's Liberty gives 53.3 ps from pll_hi_
 The latest flat clock pin is the tag pipeline's ``u_tag_pipeline/staged_tile_y[1][0]`` at SS and at FF.
 At SS the top Liberty's latest figure lies 47.4 ps below the flat one, and the difference was not traced.
 The top's Liberty models func_hi only, so it holds no insertion from pll_lo_clk to the core registers.
-Clock slew in the top is at most 40.0 ps (at TT, limit 60 ps) in the top's sign-off run.
+Clock slew in the top is at most 40.8 ps (at TT, limit 60 ps) in the top's sign-off run.
 
 Balancing the search engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engines are clocked from core_clk_out, so they switch rate together with the block.
-The search ports are timed against core_clk, which core_clk_out forwards, and their delays count from the clock arrival at one top register, ``u_queue6/g_entry[3].word_q[15]``.
+The search ports are timed against core_clk, which core_clk_out forwards, and their delays count from the clock arrival at one top register, ``u_queue6/g_entry[3].word_q[16]``.
 The sign-off constraints take, at each corner, the register nearest the mean core-register arrival.
-The hand-off SDC names this one because its arrivals come within 1.81 ps of those picks at SS and FF in func_hi and in func_lo (header of ``views/bsm_top.func_hi.sdc`` and ``views/bsm_top.func_lo.sdc``).
+The hand-off SDC names this one because its arrivals come within 1.51 ps of those picks at SS and FF in func_hi and in func_lo (header of ``views/bsm_top.func_hi.sdc`` and ``views/bsm_top.func_lo.sdc``).
 Each side of a search port then gets 40% of the core period, 355.6 ps in func_hi and 533.3 ps in func_lo, provided that the engine's registers are clocked at that same arrival, which is close to the core_clk mean in the table above.
 
 core_clk_out leaves the core root ahead of the block's tree, so the engine's tree from the core_clk_out pin must add the difference between the pin's arrival and the reference register's.
 An engine clocked earlier than the reference costs the block's outputs setup time and its inputs hold time by the difference, and an engine clocked later does the reverse.
 No run has reported the arrival at the core_clk_out pin. It can be read with the hand-off SDC on the block's netlist and SPEF.
 The specification's 595 ps is the insertion to which the engines' trees are to be balanced, and these databases miss it (Open items).
-The block's own core_clk port registers are also spread around the mean by more than sign-off allows (Open items).
+The block's own core_clk port registers lie within 41.3 ps of the mean at SS, 33.1 ps at TT and 32.1 ps at FF (limit 44.4 ps, top's sign-off run).
 
 The AXI4-Lite ports, clk_sel_ack and the west control inputs count their delays from the arrival of cfg_clk at the cfg_clk_out pin, with 55% of the cfg_clk period on each side (977.8 ps in func_hi, 1,466.7 ps in func_lo).
 The AXI4-Lite master's own tree from the cfg_clk_out pin is therefore part of its share.
@@ -433,16 +433,16 @@ On the committed views it fails. The worst setup slack differs in 9 of the 12 le
      - 0.14 ps
    * - bsm_top, func_hi
      - agrees
-     - 1.35 ps
+     - 1.51 ps
    * - bsm_top, func_lo
-     - 0.37 ps
-     - 0.68 ps
+     - 0.32 ps
+     - 0.56 ps
    * - bsm_top, scan_shift
      - agrees
      - agrees
 
 Hold agrees in all twelve cases.
-The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, and in the top that register lies up to 1.81 ps from sign-off's picks.
+The hand-off SDCs name one reference register per clock for both corners, where the sign-off constraints pick one at each corner, and in the top that register lies up to 1.51 ps from sign-off's picks in func_hi (header of ``views/bsm_top.func_hi.sdc``).
 
 Limitations
 -----------
@@ -460,11 +460,8 @@ Open items
 
 Each item below stands in ``signoff/pending`` with its figure.
 
-* Top setup in func_hi at SS is -3.4 ps on 4 of 20,777 endpoints (TNS -6.4 ps) in the top's sign-off run: the tag pipeline's compare_channel into the grant, and the context port's state into the tag pipeline's compare registers. func_lo meets setup (+28.5 ps at SS).
-* Top hold is -8.1 ps at FF on 3 endpoints in func_hi and func_lo, the tag pipeline's staged registers fed from queue 1 (top's sign-off run); SS, TT and scan_shift meet hold. Flat timing reads the same FF hold (``make flat-timing``).
-* Data slew exceeds 320 ps on 3 pins at SS (worst 343.2 ps at ``u_bank6/bus_data[9]/D``), 1 at TT and 1 at FF (top's sign-off run).
-* The core_clk port registers lie up to 88.4 ps from the mean at SS (limit 44.4 ps), 279 of the 897 beyond it, and up to 82.0 ps at TT and 78.8 ps at FF (top's sign-off run).
-* Core clock insertion misses its limit at SS and core-register skew at SS and FF (table in Insertion delays, ``make flat-timing``); cfg_clk insertion meets its limit.
+* Core clock insertion misses its limit at SS and core-register skew at SS and FF (table in Insertion delays, ``make flat-timing``); cfg_clk insertion meets its limit. These are the project's own targets, not sign-off checks.
+* The top's static IR drop on VDD is 1.99% against its 2% share (top's sign-off run).
 * Throughput is 128.00 pixels per cycle on the bench's seed and seeds 2, 4 and 6, but 127.98 on seeds 3 and 5 (run record *Grant phase alignment*, section *Current RTL*).
 * The hand-off SDCs fail ``make views-check`` (Views).
 * In CI's early run on the top's synthesized netlist, the scan port bounds of the functional modes match no path there, because the chains are stitched after global placement.

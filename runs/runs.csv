@@ -52,3 +52,4 @@ lane_leaves_adopted,bsm_lane,second build: final with a leaf under the valid reg
 top_rebuild_leaf_lane,bsm_top,tree stage on the leaf-buffer lane and the RTL with the R channel register (setup repair at the tree stage),-80.0,-7279,not run,not run,not run,not recorded
 top_rebuild_leaf_lane,bsm_top,global route with setup and hold repair on the leaf-buffer lane and the RTL with the R channel register (1365 hold buffers),-192.8,-57106,-42.1,0,not run,not recorded
 top_rtl25_eco3,bsm_top,third ECO round (11 repeaters; 35 clock cells of late port branches and 2 cfg_clk split buffers to SLVT; 8 useful skew buffers; 1059 delay cells) and threshold voltage touch-up; flow final reports; 0 router violations,-3.4,-6.4,-8.1,not run,0,not recorded
+top_rtl25_eco4,bsm_top,fourth ECO round (reset synchronizer feed from the queues' tree; delaybuf_19 and delaybuf_21 out; queue 0/1 gates after delaybuf_42; 12 repeaters; 38 delay cells) and threshold voltage touch-up of queue 3's two clock buffers; flow final reports; 0 router violations,1.0,0,1.9,not run,0,not recorded
