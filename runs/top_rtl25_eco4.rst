@@ -164,7 +164,7 @@ Against the top before this RTL (its second ECO round, runs/top_eco_full_reroute
 
 Every figure is better than or equal to its figure after the third round, and every sign-off figure is met. The IR drop on VDD stays at 1.99% (limit 2%), at the same delay buffer, delaybuf_49_core_clk. Flat insertion and core-register skew still miss the plan's targets (a project target, not a sign-off check; row top_clock_insertion of signoff/pending): the latest register at SS is the scan lockup latch scan_lockup_5_8 (697.5 ps), at FF u_tag_pipeline/staged_tile_y[1][0] on a far leaf of net22752 (478.1 ps), and the skew runs from u_fill/r_data[14] to that register. The rest of the insertion and skew was not traced in this round.
 
-The project's own checks on the final netlists: SLVT share 9.2% with eight lanes (top 11.7%, lane 8.6%); ``make final-floorplan-check`` passes (top 52.8% final, channel 11.66 um); ``make scan-shift`` passes through all 16 chains of the top and both of the lane; ``make idle-power`` passes at 9.1% (10.18 mW idle against 112.4 mW of standard cells); ``make clock-switch`` passes (three seeds, shortest phase 0.4440 ns, 0 bench errors; the mux alone at SS 0.4380 ns against 0.4365 ns and at FF 0.4430 ns against 0.4415 ns; least register pulse slack 328.4 ps; least phase slack at the core root 4.1 ps in func_hi at SS). ``make cfg-reset-split`` passes on the RTL of commit ea29318 (no split in 501 ack and 701 transfer runs). ``make floorplan-check``, ``make xcheck`` and ``make constraint-graph`` read the placed databases, the RTL and the constraints, which the round did not change, and were not run again. ``make views-check`` on the committed views (commit 3ad3032) fails: setup differs in 9 of 12 cases, by 0.22 ps at SS and 0.14 ps at FF in each of the lane's six and by 1.51 ps (func_hi FF), 0.32 ps (func_lo SS) and 0.56 ps (func_lo FF) in the top's; hold agrees in all twelve.
+The project's own checks on the final netlists: SLVT share 9.2% with eight lanes (top 11.7%, lane 8.6%); ``make final-floorplan-check`` passes (top 52.8% final, channel 11.66 um); ``make scan-shift`` passes through all 16 chains of the top and both of the lane; ``make idle-power`` passes at 9.1% (10.18 mW idle against 112.4 mW of standard cells); ``make clock-switch`` passes (three seeds, shortest phase 0.4440 ns, 0 bench errors; the mux alone at SS 0.4380 ns against 0.4365 ns and at FF 0.4430 ns against 0.4415 ns; least register pulse slack 328.4 ps; least phase slack at the core root 4.1 ps in func_hi at SS). ``make cfg-reset-split``, run at commit cddd185 on the RTL of commit 3cf1031, which no later commit changed, passes (no split in 501 ack and 701 transfer runs). ``make floorplan-check``, ``make xcheck`` and ``make constraint-graph`` read the placed databases, the RTL and the constraints, which the round did not change, and were not run again. ``make views-check`` on the committed views (commit 3ad3032) fails: setup differs in 9 of 12 cases, by 0.22 ps at SS and 0.14 ps at FF in each of the lane's six and by 1.51 ps (func_hi FF), 0.32 ps (func_lo SS) and 0.56 ps (func_lo FF) in the top's; hold agrees in all twelve.
 
 Whole run
 ---------

@@ -18,7 +18,7 @@ Both levels are signed off by the sign-off command: the whole runs with `--recor
 - The top is built from synthesis on the RTL of commit 3cf1031 and taken through the flow's default chain (`make -C flow THREADS=8 top-gds top-final-timing`, whose default `TOP_ECO=hold4` routes the top, runs four ECO rounds on it with a threshold voltage touch-up after the third and after the fourth, which change no wire), with the flow scripts of commit 3ad3032 (runs/top_rtl25.rst, runs/top_rtl25_eco.rst, runs/top_rtl25_eco3.rst, runs/top_rtl25_eco4.rst). Detailed route and the four rounds' routes end with 0 violations. This is the database that `make layout` builds from a clean checkout; its views are committed (commit 3ad3032). The flow's final reports read func_hi setup +1.0 ps at SS, hold +1.9 ps at FF and +4.7 ps at SS, and func_lo setup +27.3 ps at SS.
 - The top's whole sign-off run with `--record` on that database (build/signoff/bsm_top, commit d6d717e) ends in SIGNOFF PASS: 30 checks pass, among them slack (setup +1.0 ps, hold +1.9 ps), clocks (port-register skew 41.3 / 33.1 / 32.1 ps at SS / TT / FF, clock slew 40.8 ps), electrical (worst data slew 308.1 ps, capacitance 18.9 fF), drc (397 of 1,984 windows), lvs, routing, ir (VDD 1.99%, VSS 1.72%), crossings (13 of 13), gatesim (24 of 24), bench (18 of 18), equiv, rtl, coverage, mutants and rebuilt (7 of 7); frozen, antenna, faults and record are not applicable. No row of signoff/pending applies to this run; the one sign-off row left there (early/bsm_top:exceptions:paths) is for CI's early run on the synthesized netlist.
 - The lane was rebuilt with a repair step in its ECO stage for the V1.S.2 error that the top's drc had found in every lane copy (runs/lane_v1_repair.rst). Its whole run with `--record` at commit f70395f ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: setup +2.6 ps, hold +1.1 ps). Sign-off's drc run again with seeds 1 to 12 passed every draw, and together the draws cover all 98 of the lane's windows.
-- The project's own checks on the final netlists of this top and the lane: SLVT share 9.2% with eight lanes (top 11.7%, lane 8.6%), the floorplan check of the final databases (top 52.8% final, channel 11.66 um) and scan shift through all 16 chains of the top and both of the lane pass. `make cfg-reset-split` passes again on the RTL of this commit (no split in 501 ack and 701 transfer runs). The placed databases' floorplan check, the four-state reset check and the constraint graph read inputs that the third and fourth rounds did not change (the placed databases, the RTL, the constraints) and were not run again; they passed on the second round's top. Flat timing (build/flat_eco4) reads setup and hold equal to the levels alone in every mode but scan_shift FF hold (+0.2 ps flat against +1.1 ps in the lane alone), cfg_clk insertion passes at 416.6 ps, and it fails on insertion and skew (Open items). `make idle-power` passes at 9.1% of full load (10.18 mW against 112.4 mW of standard cells). `make views-check` fails on setup in 9 of 12 cases by 0.14 to 1.51 ps, with hold agreeing (Open items). `make clock-switch` passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width, least register slack 328.4 ps).
+- The project's own checks on the final netlists of this top and the lane: SLVT share 9.2% with eight lanes (top 11.7%, lane 8.6%), the floorplan check of the final databases (top 52.8% final, channel 11.66 um) and scan shift through all 16 chains of the top and both of the lane pass. `make cfg-reset-split` passes again at commit cddd185, on the RTL of commit 3cf1031 (no split in 501 ack and 701 transfer runs). The placed databases' floorplan check, the four-state reset check and the constraint graph read inputs that the third and fourth rounds did not change (the placed databases, the RTL, the constraints) and were not run again; they passed on the second round's top. Flat timing (build/flat_eco4) reads setup and hold equal to the levels alone in every mode but scan_shift FF hold (+0.2 ps flat against +1.1 ps in the lane alone), cfg_clk insertion passes at 416.6 ps, and it fails on insertion and skew (Open items). `make idle-power` passes at 9.1% of full load (10.18 mW against 112.4 mW of standard cells). `make views-check` fails on setup in 9 of 12 cases by 0.14 to 1.51 ps, with hold agreeing (Open items). `make clock-switch` passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width, least register slack 328.4 ps).
 - The RTL changes pass the bench (18 of 18 runs, among them ctx_cut and fill_retry, which fail on the RTL before them), coverage (99.6% of lines, 98.9% of branches) and mutants (27 of 30, 19 of 20, the survivors of runs/mutant_survivors.rst) in build/signoff/top_rtl25. `make cfg-reset-split` shows the core reset's split across cfg registers on the RTL before the cfg synchronizer and none after.
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
