@@ -93,7 +93,7 @@ First review
      - Back-pressured engines could pin all four ways of a set, starving a fifth engine.
      - moderate
      - A way is held only for a waiter or hit that holds its lane's credit.
-     - ``test=backpressure``, message model (Protocol models)
+     - ``test=backpressure`` (also four engines with credits whose reads hold all four ways of a set, a fifth missing there and answered after the reads end), message model (Protocol models)
    * - L8
      - With one fill register, interleaved beats of different IDs were written into the wrong slot.
      - moderate

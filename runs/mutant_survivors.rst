@@ -163,6 +163,30 @@ At the top's ports nothing changes.
 At the lane's ports the change is visible, because lane_idle rises while beat 0 (and for a tile also beat 1) sits in the input register of an empty lane.
 A copy of the lane RTL with this change, built against the lane bench in build/lane_tb_s19/scratch/m92, failed both runs with "lane_idle high while a tile is owed", so the lane bench would catch the same change in the lane's own draw.
 
+A fault outside the draw: the end of a bank read lost
+------------------------------------------------------
+
+This fault is not in the mutant check's draw.
+In rtl/top/bsm_grant.sv, section READ DONE, the reset condition of late_done_valid and read_done_valid is inverted (``if (!(!rst_n))``).
+Outside reset both registers are then cleared in every cycle, so the tag pipeline never sees the end of a bank read.
+A parked lookup is then woken only by a fill's tag write in its set, against the rule in the protocol models (Rules that had to be decided) that the end of a bank read wakes it too.
+A lookup that parks while reads alone hold every way of its set, with no fill of the set in flight, is never answered.
+
+A copy of the checkout at commit e1dd1af with only this change passed all twelve runs of the top's bench (``signoff run signoff/bsm_top.toml --only bench``, build/fault_read_done/signoff/bench_before: 18 of 18 items).
+So in no run of that bench did a lookup wait on the end of a read alone.
+
+The bench's backpressure run now has a step for this case, after the step with four engines held off.
+In each of three rounds it loads four tiles of channel 6 that were never fetched, all in one random set, through engine 7, one at a time.
+Engines 0 to 3, with their credits, then ask for three of them each (engine e for tiles e, e+1 and e+2, modulo 4), so reads hold all four ways of the set over some 20 cycles.
+2, 6 and 10 core cycles later (round 0, 1 and 2) engine 4 asks for a fifth tile of the set that was never fetched.
+The step fails if engine 4 is not answered within 2,000 core cycles, or if any of the five tiles is fetched other than once.
+
+Results:
+
+* The design passes all twelve runs (build/signoff/bench1: bench 18 of 18 items). The backpressure run takes 1.66 s of wall time against 1.31 s before the step; all runs together simulate for about 26 s (rtl_simulation_s 25.71 before the step).
+* The copy with the fault and the new step fails the backpressure run in all three rounds, each with "engine 4: request unanswered after 2000 core cycles" (build/fault_read_done/signoff/bench: bench 17 of 18 items). The other eleven runs pass.
+* The backpressure run alone with Verilator seeds 2 to 7 and random initial values (``+verilator+rand+reset+2``): the design passes every seed, and the copy with the fault misses the fifth answer in three of three rounds on every seed.
+
 Not checked
 -----------
 
@@ -172,3 +196,5 @@ Not checked
 * Only the bench, coverage and mutant checks were run with the lane bench. Gate-level simulation was not.
 * The specification gives lane_idle no latency. The bench's bound of two edges comes from the port registering rule.
 * Scratch copies of the lane RTL in build/lane_tb_s19/scratch, each with one fault (a flipped pixel bit, pix_last on row 14, no lane_error, STAGE_ROWS of 2, and mutants 8, 92 and 106), failed both runs of the lane bench, and the copy with mutant 102 passed. A copy of the bench that uses each credit 28 cycles after its return found gaps in the pixel stream, so the plan's 27 cycles is exact.
+* The backpressure run's new step was run on the RTL only. Sign-off's gate-level simulation of it on the synthesized and final netlists was not run, because the routed databases were not rebuilt for it; the top's recorded whole run (commit d6d717e) ran the bench as it was before the step.
+* The top's mutant check was run with the new step only as CI runs it, which draws the same mutants as before; whether the step catches any mutant of the draw that survived before was not read.

@@ -1686,6 +1686,41 @@ module bsm_tb;
       drain();
     end
 
+    // Four engines with credits whose reads hold all four ways of a set while a fifth misses
+    // in it. No fill of the set is in flight, so only the end of a bank read in the set can
+    // wake the fifth lookup if it parks, and it must be answered once the reads are done.
+    for (int round = 0; round < 3; round++) begin
+      logic [6:0] set;
+      key_t in_set [$];
+      set = 7'(below(SETS));
+      for (int attempt = 0; attempt < 20 && in_set.size() < 5; attempt++) begin
+        key_t key;
+        key = key_in_set(6, set);
+        if (!key_listed(key, in_set) && !fetch_count.exists(key_address(key)))
+          in_set.push_back(key);
+      end
+      if (in_set.size() < 5) begin
+        error($sformatf("only %0d tiles of channel 6 in set %0d were never fetched", in_set.size(), set));
+        break;
+      end
+      for (int index = 0; index < 4; index++) begin
+        send(7, in_set[index]);
+        wait_engine(7, 2000);
+      end
+      for (int engine = 0; engine < 4; engine++)
+        for (int index = 0; index < 3; index++)
+          send(engine, in_set[(engine + index) % 4]);
+      core_cycles(2 + 4 * round);
+      send(4, in_set[4]);
+      wait_engine(4, 2000);
+      drain();
+      for (int index = 0; index < 5; index++)
+        if (!fetch_count.exists(key_address(in_set[index])) || fetch_count[key_address(in_set[index])] != 1)
+          error($sformatf("%s fetched %0d times with reads held on all four ways of set %0d", key_text(in_set[index]),
+                          fetch_count.exists(key_address(in_set[index])) ? fetch_count[key_address(in_set[index])] : 0,
+                          set));
+    end
+
     // Credits taken in request order: a held engine with a miss ahead of a hit, then two zero tiles
     for (int round = 0; round < 2; round++) begin
       key_t absent;

@@ -20,6 +20,7 @@ Both levels are signed off by the sign-off command: the whole runs with `--recor
 - The lane was rebuilt with a repair step in its ECO stage for the V1.S.2 error that the top's drc had found in every lane copy (runs/lane_v1_repair.rst). Its whole run with `--record` at commit f70395f ends in SIGNOFF PASS, 28 checks (build/signoff/bsm_lane: setup +2.6 ps, hold +1.1 ps). Sign-off's drc run again with seeds 1 to 12 passed every draw, and together the draws cover all 98 of the lane's windows.
 - The project's own checks on the final netlists of this top and the lane: SLVT share 9.2% with eight lanes (top 11.7%, lane 8.6%), the floorplan check of the final databases (top 52.8% final, channel 11.66 um) and scan shift through all 16 chains of the top and both of the lane pass. `make cfg-reset-split` passes again at commit cddd185, on the RTL of commit 3cf1031 (no split in 501 ack and 701 transfer runs). The placed databases' floorplan check, the four-state reset check and the constraint graph read inputs that the third and fourth rounds did not change (the placed databases, the RTL, the constraints) and were not run again; they passed on the second round's top. Flat timing (build/flat_eco4) reads setup and hold equal to the levels alone in every mode but scan_shift FF hold (+0.2 ps flat against +1.1 ps in the lane alone), cfg_clk insertion passes at 416.6 ps, and it fails on insertion and skew (Open items). `make idle-power` passes at 9.1% of full load (10.18 mW against 112.4 mW of standard cells). `make views-check` fails on setup in 9 of 12 cases by 0.14 to 1.51 ps, with hold agreeing (Open items). `make clock-switch` passes (three seeds of 88 clk_sel changes, shortest phase 0.4440 ns, 0 bench errors; the mux's delay run at SS and FF; pulse width, least register slack 328.4 ps).
 - The RTL changes pass the bench (18 of 18 runs, among them ctx_cut and fill_retry, which fail on the RTL before them), coverage (99.6% of lines, 98.9% of branches) and mutants (27 of 30, 19 of 20, the survivors of runs/mutant_survivors.rst) in build/signoff/top_rtl25. `make cfg-reset-split` shows the core reset's split across cfg registers on the RTL before the cfg synchronizer and none after.
+- The top's bench has had one more step in its backpressure run since the recorded run: four engines with credits hold all four ways of a set with reads while a fifth misses there, and the fifth must be answered once the reads end. It passes on the RTL (build/signoff/bench1, 18 of 18 items), and a copy with the read-done registers' reset inverted, which passed every run before the step, fails it (runs/mutant_survivors.rst, A fault outside the draw). Sign-off's gate-level simulation of the step on the netlists was not run (Open items).
 - The locked limits leave clock insertion, skew, idle power, SLVT share, utilization and channel width to the project's own scripts, which read them from signoff/targets.toml: `make flat-timing` (insertion from either PLL pin, cfg_clk insertion and core-register skew over every lane and the top), `make idle-power`, `make slvt`, and `make floorplan-check` with `make final-floorplan-check` (utilization, channels between lanes, outline).
 
 Each figure in the table names its run. The top's rows come from the top after its four ECO rounds and threshold voltage touch-ups (flow of commit 3ad3032, RTL of commit 3cf1031) and its whole sign-off run with `--record` (build/signoff/bsm_top at commit d6d717e) unless a row names another run; the lane's rows come from the lane's whole sign-off run at commit f70395f; the die area and outline rows come from the RTL freeze.
@@ -63,6 +64,7 @@ Open items:
 - The lane's tree reaches its latest register about 180 ps after the lane pin at SS (179.4 ps in runs/lane_leaves_routed.rst; not read again on the adopted lane), inside the plan's 250 ps for the lane segment but above the 165 ps first planned, which the budget check in constraints/budgets.tcl still uses. The rebuilt lane's setup (+2.6 ps) and hold (+1.1 ps) are thin (build/signoff/bsm_lane, commit f70395f).
 - The hand-off SDCs name one reference register per clock, while the sign-off constraints pick one per corner, so `make views-check` fails on the committed views: setup differs in 9 of 12 cases, by 0.14 to 0.22 ps in the lane's and by 0.32 to 1.51 ps in the top's func_hi FF and func_lo (func_hi at FF: 125.28 ps against 123.76 ps), against the check's 0.1 ps; hold agrees in all 12.
 - The clock-switch test runs without cell delays at full size, because no simulator here holds both netlists with the kit's timing models. Static pulse-width and synchronizer timing stand in, with the delay run of the mux alone (runs/clock_switch.rst). OpenSTA drops the pulse-width checks of a clock's registers once that clock has a set_max_delay or false path from it, so sign-off's pulse-width item may be empty.
+- The recorded whole run of the top (commit d6d717e) ran the bench before the backpressure run's last step was added. The step was run on the RTL only; gatesim on the synthesized and final netlists was not run with it, because the routed databases were not rebuilt for it.
 - flow/scripts/retired/top_eco3.tcl and top_eco4.tcl, the third and fourth ECO rounds written for the top of the machine before, are outside the build and CI; they are not the rounds of the same names in flow/scripts. They last ran at commit 679f95e (runs/top_eco_round3.rst). `TOP_ECO=none`, `hold`, `hold2` and `hold3` stop the chain earlier; flow/scripts/clock_eco4_whatif.tcl is a reading session, not a flow stage.
 
 ## Tools
