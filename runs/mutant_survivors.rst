@@ -197,4 +197,4 @@ Not checked
 * The specification gives lane_idle no latency. The bench's bound of two edges comes from the port registering rule.
 * Scratch copies of the lane RTL in build/lane_tb_s19/scratch, each with one fault (a flipped pixel bit, pix_last on row 14, no lane_error, STAGE_ROWS of 2, and mutants 8, 92 and 106), failed both runs of the lane bench, and the copy with mutant 102 passed. A copy of the bench that uses each credit 28 cycles after its return found gaps in the pixel stream, so the plan's 27 cycles is exact.
 * The backpressure run's new step was run on the RTL only. Sign-off's gate-level simulation of it on the synthesized and final netlists was not run, because the routed databases were not rebuilt for it; the top's recorded whole run (commit d6d717e) ran the bench as it was before the step.
-* The top's mutant check was run with the new step only as CI runs it, which draws the same mutants as before; whether the step catches any mutant of the draw that survived before was not read.
+* The top's mutant check was run with the new step only as CI runs it (``make ci`` on a clean clone of commit 1445cc7, build/signoff/ci_top there): 27 of 30 and 19 of 20 caught, with the same survivors as before (15, 19, the fab synchronizer's first stage, numbered 26 in this draw, and 92), and coverage 99.6% of lines and 98.9% of branches. The step catches none of them.
