@@ -199,7 +199,7 @@ These cases were found by reading the first routed databases and their sign-off 
      - 5,609 hold buffers at the top and -61.5 ps at FF, and the lane's two hold fixes on its routed database failed.
      - serious
      - Most top hold buffers go on cfg_clk to core paths, where the cfg registers lead the core registers by 300 ps at FF. The lane's hold ECO stage (``LANE_ECO=hold``, one delay cell before each endpoint under 2 ps) gave +1.3 ps hold and +7.1 ps setup at sign-off with 59 cells when it was adopted (runs/lane_hold_eco.rst); it is the default, and the lane signs off. The top's hold is now also repaired at FF after global route (FF hold at global route from -111.8 ps on 1,221 endpoints to -67.7 ps on 142, 212 plus 793 hold buffers).
-     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top meets hold in every mode and corner: +1.9 ps at FF, +4.7 ps at SS, +4.9 ps at TT, after the fourth ECO round took the reset synchronizer's branch off the net whose leaves clock the tag pipeline's staged registers (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst). Flat FF hold is +1.1 ps, the lane's own (``make flat-timing``, build/flat_eco4). Closed.
+     - runs/lane_hold_eco.rst, runs/top_hold_eco.rst. The lane signs off with hold +1.1 ps (build/signoff/bsm_lane, commit f70395f), so the lane part is closed. The top meets hold in every mode and corner: +1.9 ps at FF, +4.7 ps at SS, +4.9 ps at TT, after the fourth ECO round took the reset synchronizer's branch off the net whose leaves clock the tag pipeline's staged registers (build/signoff/bsm_top, commit d6d717e, runs/top_rtl25_eco4.rst). Flat FF hold is +0.2 ps in scan_shift, against +1.1 ps in the lane alone and +1.9 ps in the top alone, and in every other mode equals the levels alone (``make flat-timing``, build/flat_eco4). Closed.
    * - C7
      - 987 ps of slew at the fab test mux input and 716 ps at the test enables of gates that the tree builder cloned.
      - moderate

@@ -183,9 +183,9 @@ The clock arrivals change with every routed top, so they stand together in this 
      - none
 
 ``make flat-timing`` times func_hi from pll_hi_clk and func_lo from pll_lo_clk.
-The PLL pins are 0.25 um apart, and the top's Liberty gives 53.3 ps from pll_hi_clk and 53.6 ps from pll_lo_clk to the mux synchronizers at SS.
-The latest flat clock pin is the tag pipeline's ``u_tag_pipeline/staged_tile_y[1][0]`` at SS and at FF.
-At SS the top Liberty's latest figure lies 47.4 ps below the flat one, and the difference was not traced.
+The PLL pins are 0.25 um apart, and the top's Liberty gives 53.5 ps from pll_hi_clk and 53.6 ps from pll_lo_clk to the mux synchronizers at SS.
+The latest flat clock pin is the scan lockup latch ``scan_lockup_5_8`` at SS and the tag pipeline's ``u_tag_pipeline/staged_tile_y[1][0]`` at FF.
+At SS the top Liberty's latest figure lies 53.4 ps below the flat one (table above), and the difference was not traced.
 The top's Liberty models func_hi only, so it holds no insertion from pll_lo_clk to the core registers.
 Clock slew in the top is at most 40.8 ps (at TT, limit 60 ps) in the top's sign-off run.
 
@@ -206,7 +206,7 @@ The block's own core_clk port registers lie within 41.3 ps of the mean at SS, 33
 
 The AXI4-Lite ports, clk_sel_ack and the west control inputs count their delays from the arrival of cfg_clk at the cfg_clk_out pin, with 55% of the cfg_clk period on each side (977.8 ps in func_hi, 1,466.7 ps in func_lo).
 The AXI4-Lite master's own tree from the cfg_clk_out pin is therefore part of its share.
-The AXI4 ports count from the fab_clk arrival at ``u_fill/r_stage_data[10]``, which comes within 0.70 ps of the sign-off constraints' picks at SS and FF, with 500 ps on each side.
+The AXI4 ports count from the fab_clk arrival at ``u_fill/r_stage_data[10]``, which comes within 0.77 ps of the sign-off constraints' picks at SS and FF (header of ``views/bsm_top.func_hi.sdc`` and ``views/bsm_top.func_lo.sdc``), with 500 ps on each side.
 The fabric's AXI4 registers see that budget when they are clocked at the same arrival, which is close to the fab_clk mean in the table above.
 
 Switching the rate
@@ -458,7 +458,7 @@ Limitations
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` with its figure.
+Each item below but the IR drop, which is met, stands in ``signoff/pending`` with its figure.
 
 * Core clock insertion misses its limit at SS and core-register skew at SS and FF (table in Insertion delays, ``make flat-timing``); cfg_clk insertion meets its limit. These are the project's own targets, not sign-off checks.
 * The top's static IR drop on VDD is 1.99% against its 2% share (top's sign-off run).
